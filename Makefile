@@ -55,14 +55,54 @@ ci:
 # Sign-off
 # ==============================================================================
 
-# Each level to GDS and through the sign-off command, then the project's own
-# checks of what the command does not measure
-signoff: part-final
+# Each level of both outlines to GDS and through the sign-off command, then
+# the project's own checks of what the command does not measure, the pin
+# comparison of the two outlines and the hand-off folders. Every step runs
+# even when an earlier one fails, and the target fails if any did.
+SIGNOFF_STEPS := signoff-part signoff-top signoff-base-checks signoff-part-reduced signoff-top-reduced \
+  signoff-reduced-checks signoff-handoff
+
+signoff:
+	status=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || { echo "signoff: $$step failed"; status=1; }; \
+	done; \
+	exit $$status
+
+.PHONY: $(SIGNOFF_STEPS)
+signoff-part: part-final
 	$(MAKE) --no-print-directory part-views part-final-check
 	signoff run signoff/alp_part.toml
-	$(MAKE) --no-print-directory top-final top-final-check
+
+signoff-top: top-final
+	$(MAKE) --no-print-directory top-final-check
 	signoff run signoff/pessac_alp.toml
-	$(MAKE) --no-print-directory top-power-map flat-timing netlist-sims
+
+signoff-base-checks:
+	status=0; \
+	for target in top-power-map flat-timing netlist-sims; do \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	exit $$status
+
+signoff-part-reduced: part-reduced-views
+	$(MAKE) --no-print-directory part-reduced-final-check
+	signoff run signoff/alp_part-reduced.toml
+
+signoff-top-reduced: top-reduced-final
+	$(MAKE) --no-print-directory top-reduced-final-check
+	signoff run signoff/pessac_alp-reduced.toml
+
+signoff-reduced-checks:
+	status=0; \
+	for target in part-pins-reduced top-pins-reduced flat-timing-reduced netlist-sims-reduced; do \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	exit $$status
+
+signoff-handoff:
+	$(MAKE) --no-print-directory part-handoff top-handoff
+	$(MAKE) --no-print-directory part-handoff-reduced top-handoff-reduced
 
 # Routed layout pictures for the README
 PICTURE_LAYERS := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp

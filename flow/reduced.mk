@@ -170,7 +170,7 @@ RTOP_HOOKS_KEY     := $(call reduced_key,hooks,$(sort $(wildcard $(addprefix $(T
 RTOP_NETLIST_KEY   := $(call reduced_key,$(TOP_SYNTH_KEY) frozen,$(wildcard $(RTOP_VIEWS)))
 RTOP_FLOORPLAN_KEY := $(call reduced_key,$(RTOP_NETLIST_KEY) $(TOP_FLOORPLAN_KEY),$(TOP_FLOORPLAN_FILES) $(RTOP_PATCH))
 RTOP_PLACE_KEY     := $(call reduced_key,$(RTOP_FLOORPLAN_KEY),$(TOP_PLACE_FILES))
-RTOP_CTS_KEY       := $(call reduced_key,$(RTOP_PLACE_KEY) $(REDUCED_CORES),$(TOP_CTS_FILES))
+RTOP_CTS_KEY       := $(call reduced_key,$(RTOP_PLACE_KEY) $(TOP_LAYOUT_CORES),$(TOP_CTS_FILES))
 RTOP_ROUTE_KEY     := $(call reduced_key,$(RTOP_CTS_KEY),$(TOP_ROUTE_FILES))
 RTOP_ECO_KEY       := $(call reduced_key,$(RTOP_ROUTE_KEY),$(TOP_ECO_FILES))
 RTOP_FINAL_KEY     := $(call reduced_key,$(RTOP_ECO_KEY),$(TOP_FINAL_FILES) $(wildcard $(RTOP_PART_VIEWS)/alp_part.gds))
@@ -187,11 +187,13 @@ RTOP_HOOKS         := $(RTOP_HOOKS_DIR)/flow/pessac_alp
 
 RTOP_ORFS = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(if $(1),$(1),$(TOP_CONFIG)) TOP_DESIGN=$(TOP_DESIGN) TOP_PART_VIEWS=$(RTOP_PART_VIEWS) \
-  TOP_HOOKS=$(RTOP_HOOKS) NUM_CORES=$(REDUCED_CORES)
+  TOP_HOOKS=$(RTOP_HOOKS) NUM_CORES=$(if $(2),$(2),$(REDUCED_CORES))
 
+# Folder, targets, design configuration, cores. From the clock tree on the
+# top runs at the base top's thread count, fixed as there.
 define rtop_run
 	start=$$(date +%s); \
-	$(call RTOP_ORFS,$(3)) WORK_HOME=$(1) $(2) && \
+	$(call RTOP_ORFS,$(3),$(4)) WORK_HOME=$(1) $(2) && \
 	echo $(2) $$(( $$(date +%s) - start )) >> $(1)/seconds
 endef
 
@@ -229,23 +231,23 @@ $(RTOP_PLACE_DIR)/place.done: $(RTOP_FLOORPLAN_DIR)/floorplan.done | $(RTOP_HOOK
 
 $(RTOP_CTS_DIR)/cts.done: $(RTOP_PLACE_DIR)/place.done | $(RTOP_HOOKS_DIR)/hooks.done
 	$(call top_seed,$(RTOP_PLACE_DIR),$(RTOP_CTS_DIR),3_place.odb 3_place.sdc)
-	$(call rtop_run,$(RTOP_CTS_DIR),run RUN_SCRIPT=$(RTOP_HOOKS)/cts.tcl RUN_LOG_NAME_STEM=4_1_cts)
+	$(call rtop_run,$(RTOP_CTS_DIR),run RUN_SCRIPT=$(RTOP_HOOKS)/cts.tcl RUN_LOG_NAME_STEM=4_1_cts,,$(TOP_LAYOUT_CORES))
 	touch $@
 
 $(RTOP_ROUTE_DIR)/global_route.done: $(RTOP_CTS_DIR)/cts.done | $(RTOP_HOOKS_DIR)/hooks.done
 	$(call top_seed,$(RTOP_CTS_DIR),$(RTOP_ROUTE_DIR),4_cts.odb 4_cts.sdc)
 	export QT_QPA_PLATFORM=offscreen; $(call rtop_run,$(RTOP_ROUTE_DIR),run OR_ARGS=-gui \
-	  RUN_SCRIPT=$(RTOP_HOOKS)/route.tcl RUN_LOG_NAME_STEM=5_1_grt)
+	  RUN_SCRIPT=$(RTOP_HOOKS)/route.tcl RUN_LOG_NAME_STEM=5_1_grt,,$(TOP_LAYOUT_CORES))
 	touch $@
 
 $(RTOP_ROUTE_DIR)/route.done: $(RTOP_ROUTE_DIR)/global_route.done | $(RTOP_HOOKS_DIR)/hooks.done
-	$(call rtop_run,$(RTOP_ROUTE_DIR),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(TOP_HOOKS)/layout.mk)
+	$(call rtop_run,$(RTOP_ROUTE_DIR),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(TOP_HOOKS)/layout.mk,$(TOP_LAYOUT_CORES))
 	touch $@
 
 # Repair on the routed database, with extracted parasitics, as in the base
 $(RTOP_ECO_DIR)/eco.done: $(RTOP_ROUTE_DIR)/route.done | $(RTOP_HOOKS_DIR)/hooks.done
 	$(call top_seed,$(RTOP_ROUTE_DIR),$(RTOP_ECO_DIR),5_route.odb 5_route.sdc)
-	$(call rtop_run,$(RTOP_ECO_DIR),run RUN_SCRIPT=$(RTOP_HOOKS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco,$(TOP_HOOKS)/layout.mk)
+	$(call rtop_run,$(RTOP_ECO_DIR),run RUN_SCRIPT=$(RTOP_HOOKS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco,$(TOP_HOOKS)/layout.mk,$(TOP_LAYOUT_CORES))
 	touch $@
 
 $(RTOP_FINAL_DIR)/final.done: $(RTOP_ECO_DIR)/eco.done | $(RTOP_HOOKS_DIR)/hooks.done
@@ -253,7 +255,7 @@ $(RTOP_FINAL_DIR)/final.done: $(RTOP_ECO_DIR)/eco.done | $(RTOP_HOOKS_DIR)/hooks
 	mkdir -p $(RTOP_FINAL_DIR)/$(TOP_RESULTS)
 	cp $(RTOP_ECO_DIR)/$(TOP_RESULTS)/5_eco.odb $(RTOP_FINAL_DIR)/$(TOP_RESULTS)/5_route.odb
 	cp $(RTOP_ECO_DIR)/$(TOP_RESULTS)/5_eco.sdc $(RTOP_FINAL_DIR)/$(TOP_RESULTS)/5_route.sdc
-	$(call rtop_run,$(RTOP_FINAL_DIR),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,$(TOP_HOOKS)/layout.mk)
+	$(call rtop_run,$(RTOP_FINAL_DIR),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,$(TOP_HOOKS)/layout.mk,$(TOP_LAYOUT_CORES))
 	touch $@
 
 .PHONY: top-reduced-floorplan top-reduced-place top-reduced-cts top-reduced-global-route top-reduced-route \
@@ -288,3 +290,40 @@ top-reduced-floorplan-check: top-reduced-floorplan
 
 top-reduced-final-check: top-reduced-final
 	$(TOP_CHECK_BLOCK) $(RTOP_FINAL_DIR)/$(TOP_RESULTS)/6_final.odb $(TOP_CONFIG) $(RPART_OUT)/final.odb
+
+# ==============================================================================
+# Checks of both outlines and hand-off of the reduced one
+# ==============================================================================
+
+# The base targets, pointed at the reduced outline's layouts, each with its
+# own output folder
+RTOP_FINAL_RESULTS := $(RTOP_OUT)/final/$(TOP_RESULTS)
+
+.PHONY: part-pins-reduced top-pins-reduced flat-timing-reduced netlist-sims-reduced
+.PHONY: part-handoff-reduced top-handoff-reduced
+
+part-pins-reduced: part-reduced-final
+	$(MAKE) --no-print-directory part-pins PINS_PART_REDUCED=$(RPART_OUT)/final.odb
+
+top-pins-reduced: top-reduced-final top-final
+	$(MAKE) --no-print-directory top-pins PINS_TOP_REDUCED=$(RTOP_FINAL_RESULTS)/6_final.odb
+
+flat-timing-reduced: top-reduced-final
+	$(MAKE) --no-print-directory flat-timing FLAT_OUT=$(REDUCED_OUT)/flat \
+	  FLAT_PART_VERILOG=$(RPART_FINAL_DIR)/$(PART_RESULTS)/6_final.v FLAT_PART_SPEF=$(RPART_OUT)/final.spef \
+	  FLAT_PART_VIEWS=$(RPART_OUT)/views \
+	  FLAT_TOP_VERILOG=$(RTOP_FINAL_RESULTS)/6_final.v FLAT_TOP_SPEF=$(RTOP_FINAL_RESULTS)/6_final.spef
+
+netlist-sims-reduced: top-reduced-final
+	$(MAKE) --no-print-directory netlist-sims NETLIST_OUT=$(REDUCED_OUT)/netlist \
+	  NETLIST_PART_ODB=$(RPART_OUT)/final.odb NETLIST_TOP_ODB=$(RTOP_FINAL_RESULTS)/6_final.odb
+
+part-handoff-reduced: part-reduced-final
+	$(MAKE) --no-print-directory part-handoff HANDOFF_OUTLINE=reduced \
+	  HANDOFF_PART_ODB=$(RPART_OUT)/final.odb HANDOFF_PART_SPEF=$(RPART_OUT)/final.spef \
+	  HANDOFF_PART_GDS=$(RPART_OUT)/final.gds
+
+top-handoff-reduced: top-reduced-final part-handoff-reduced
+	$(MAKE) --no-print-directory top-handoff HANDOFF_OUTLINE=reduced \
+	  HANDOFF_TOP_ODB=$(RTOP_FINAL_RESULTS)/6_final.odb HANDOFF_TOP_SPEF=$(RTOP_FINAL_RESULTS)/6_final.spef \
+	  HANDOFF_TOP_GDS=$(RTOP_FINAL_RESULTS)/6_final.gds
