@@ -79,8 +79,9 @@ outputs by ``make part-handoff`` into ``build/handoff/base/alp_part`` and by
 ``make top-handoff`` into ``build/handoff/base/pessac_alp``. The folder's
 outline name (``base``) is the variable ``HANDOFF_OUTLINE``, and each input
 database, SPEF and GDS has a variable of its own, so that the reduced outline
-is handed off by the same targets. A README in each folder names the inputs
-that it was written from.
+is handed off by the same targets: ``make part-handoff-reduced`` and
+``make top-handoff-reduced`` write ``build/handoff/reduced/``. A README in
+each folder names the inputs that it was written from.
 
 The files of a level are listed below, where DESIGN is ``alp_part`` or
 ``pessac_alp``.
@@ -191,3 +192,53 @@ reduced outline with those of the base. A partition pin must keep its exact
 location, layer and shape. A top pin on the west, south or east edge must do
 the same, and a north pin must keep its x position, layer, shape and order
 along the edge and lie on the reduced die's north edge.
+
+7. Power hook-up
+================
+
+The block has one supply pair, ``VDD`` and ``VSS``, at 0.7 V nominal (the
+kit's slow corner is 0.63 V, its fast corner 0.77 V). Chip
+integration connects it on M9.
+
+.. table:: Supply layers
+
+   ==============  =====  ======================================================
+   Level           Layer  Shapes
+   ==============  =====  ======================================================
+   ``pessac_alp``  M9     supply pins: straps 1.6 um wide, 21.6 um pitch, first
+                          at 5.4 um, ``VDD`` and ``VSS`` alternating, 1.6 um apart
+   ``pessac_alp``  M8     mesh under M9, same width, pitch and offset
+   ``pessac_alp``  M7     straps 0.544 um wide, 10.8 um pitch, in pairs, which
+                          drop onto the partitions' M6 pins
+   ``alp_part``    M6     supply pins: straps 0.288 um wide at 5.4 um pitch
+   ==============  =====  ======================================================
+
+The top joins M6 to M7 and M8 to M9 with cut pitches of 78 nm and 114 nm,
+because the kit's default via arrays break its via spacing rules there.
+The chip's bumps or its own grid should reach every M9 strap: the drop
+figures below feed the top at all its M9 straps, which is how the sign-off
+command reads a block without named sources.
+
+The static IR drop of 3% per rail is shared as 1.0% inside a partition and
+2.0% from the top's M9 pins to a partition's M6 pins. The partition's drop
+was 0.29% on ``VDD`` and 0.27% on ``VSS`` at its sign-off (layout
+``final-08acdc7c3e7a``). A chip grid that feeds the top through fewer
+points adds its own drop to these shares.
+
+8. Estimates
+============
+
+These figures rest on models that the kit gives only in part, and are
+estimates:
+
+- Every SRAM timing: ``fakeram_256x64`` has only a typical Liberty view. The
+  constraints derate its cell delays by 10% both ways at every corner, and
+  the slow and fast timing of every path into or out of an SRAM, the
+  partition's timing models and the top's hold and setup on them rest on
+  that derated typical view.
+- SRAM power: 2.5 mW each, the specification's figure, in every power and IR
+  drop figure.
+- SRAM layout: the GDS holds each SRAM as an empty cell, so neither the
+  layout checks nor the extraction see inside it.
+- Parasitics: the kit has one extraction rule set, so the slow and fast
+  corners use typical interconnect (section 6.1).
