@@ -75,8 +75,8 @@ report_checks -corner fast -path_delay min -group_path_count 10 -format end -dig
 # Row crossings off M7
 # ============================================================================
 
-# A wire whose guides cross a partition row below M7 is routed again with
-# the rows closed
+# Counted from the guides of the routed database: a wire whose guides cross
+# a partition row below M7 fails make top-crossings
 set bands [list [list $plan::south_row_y $plan::spine_bottom] [list $plan::north_row_y $plan::north_strip_y]]
 set access [dbu 2.5]
 set detoured {}
@@ -106,204 +106,203 @@ if {$guides == 0} {
 }
 utl::info FLW 960 "[llength $detoured] nets cross a partition row below M7"
 
-# ============================================================================
-# Incremental global route
-# ============================================================================
-
-# Same layers, vias and adjustments as the global route stage, and the
-# rows closed on M2 to M5 from die edge to die edge by obstructions, which
-# unlike a region adjustment close the edge gcells too.
-set default_vias {}
-foreach name {VIA12 VIA23 VIA34 VIA45 VIA56 VIA67 VIA89} {
-  lappend default_vias [odb::dbStringProperty_create [$tech findVia $name] OR_DEFAULT 1]
-}
-set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-M8
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-M8
-set_global_routing_layer_adjustment M2-M7 0.25
-set_global_routing_layer_adjustment M8 1.0
-
-set pin_access 1.5
-set row_closures {}
-foreach {bottom top} [list $plan::south_row_y [expr {$plan::spine_bottom - $pin_access}] \
-                        [expr {$plan::north_row_y + $pin_access}] $plan::north_strip_y] {
-  foreach layer {M2 M3 M4 M5} {
-    lappend row_closures [odb::dbObstruction_create $block [$tech findLayer $layer] \
-      0 [dbu $bottom] [dbu $plan::die_width] [dbu $top]]
-  }
-}
-
-remove_fillers
-global_route -start_incremental
-
-# A reconnected pin marks its net for the incremental route. The port wires
-# are dont_touch from placement on, and the detoured ones keep their
-# extracted delay, that of the detour, until they are routed again, so
-# repair stays off them until then.
-set kept_nets [dict create]
-foreach net $detoured {
-  dict set kept_nets [$net getName] [$net isDoNotTouch]
-  $net setDoNotTouch 0
-  set iterm [lindex [$net getITerms] 0]
-  $iterm disconnect
-  $iterm connect $net
-  $net setDoNotTouch 1
-}
-
-# ============================================================================
-# Keep-out margin
-# ============================================================================
-
-# The keep-out's placement blockage and its routing obstruction are the same
-# box, so cells placed against it left M2 pin wires 17 nm from the
-# obstruction. A wider blockage moves them one spacing away.
-set margin 0.3
-lassign $plan::keepout_box kx1 ky1 kx2 ky2
-set halo [odb::dbBlockage_create $block [dbu [expr {$kx1 - $margin}]] [dbu [expr {$ky1 - $margin}]] \
-  [dbu [expr {$kx2 + $margin}]] [dbu [expr {$ky2 + $margin}]]]
 
 # ============================================================================
 # Repair
 # ============================================================================
 
-set before [dict create]
-foreach inst [$block getInsts] {
-  if {[$inst isBlock]} continue
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+# The stage keeps every wire. A first version rerouted the changed nets
+# incrementally, and the detailed router then counted 3.4 million
+# violations in its first pass on the top (run record, third round), so
+# the repair now only swaps flavours.
+# ============================================================================
+# Threshold-voltage swaps that keep every footprint
+# ============================================================================
+
+# A cell's flavours (_R, _L, _SL) share their footprint and pin shapes, so a
+# swap needs no new placement and no new wire. Setup and slew take the next
+# faster flavour, hold the next slower one where the cell's setup slack
+# allows it.
+namespace eval vt {
+  variable faster {R L L SL}
+  variable slower {SL L L R}
+  variable swaps 0
+  variable log {}
 }
 
-# Clock drivers of slow leaves go up one size
-set sizes {
-  BUFx2 BUFx3 BUFx4 BUFx4f BUFx6f BUFx8 BUFx10 BUFx12 BUFx16f BUFx24
-  ICGx1 ICGx2 ICGx3 ICGx4 ICGx5
+proc vt::next {master order} {
+  if {![regexp {^(.+_ASAP7_75t_)(SL|R|L)$} $master -> stem flavour]} {
+    return ""
+  }
+  if {![dict exists $order $flavour]} {
+    return ""
+  }
+  set name $stem[dict get $order $flavour]
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $name]} {
+      return ""
+    }
+  }
+  set target [[ord::get_db] findMaster $name]
+  if {$target eq "NULL" || [get_lib_cells -quiet */$name] eq ""} {
+    return ""
+  }
+  return $target
 }
+
+# Swap one instance; returns 1 when done
+proc vt::swap {inst order why} {
+  variable swaps
+  variable log
+  if {[$inst isBlock] || [$inst isDoNotTouch]} {
+    return 0
+  }
+  set master [[$inst getMaster] getName]
+  set target [vt::next $master $order]
+  if {$target eq ""} {
+    return 0
+  }
+  $inst swapMaster $target
+  incr swaps
+  lappend log [list [$inst getName] $master [$target getName] $why]
+  return 1
+}
+
+# Instances that drive the data pins of the given paths, clock network left out
+proc vt::path_insts {path_ends} {
+  set found [dict create]
+  set block [ord::get_db_block]
+  foreach path_end $path_ends {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} continue
+      if {[get_property $pin is_clock]} continue
+      set name [get_full_name [get_cells -of_objects $pin]]
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} continue
+      dict set found $name $inst
+    }
+  }
+  return [dict values $found]
+}
+
+proc vt::worst_setup_through {inst} {
+  set worst 1e9
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+    if {$pin eq ""} continue
+    set slack [get_property $pin slack_max]
+    if {$slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# Setup: every cell on the failing paths one flavour faster, pass by pass
+proc vt::repair_setup {margin passes} {
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set ends [find_timing_paths -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 \
+      -slack_max $margin]
+    if {[llength $ends] == 0} break
+    set done 0
+    foreach inst [vt::path_insts $ends] {
+      incr done [vt::swap $inst $::vt::faster setup]
+    }
+    utl::info FLW 970 "Setup pass $pass: [llength $ends] paths under $margin ps, $done cells faster,\
+      worst [format %.1f [sta::worst_slack -max]] ps"
+    if {$done == 0} break
+  }
+}
+
+# Hold: cells on the failing paths one flavour slower where their worst
+# setup slack stays above the guard
+proc vt::repair_hold {margin guard passes} {
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set ends [find_timing_paths -path_delay min -corner fast -group_path_count 200 -endpoint_path_count 1 \
+      -slack_max $margin]
+    if {[llength $ends] == 0} break
+    set done 0
+    foreach inst [vt::path_insts $ends] {
+      if {[vt::worst_setup_through $inst] < $guard} continue
+      incr done [vt::swap $inst $::vt::slower hold]
+      if {[vt::worst_setup_through $inst] < $guard / 2.0} {
+        # The slower flavour cost too much setup: back one step
+        vt::swap $inst $::vt::faster undo
+      }
+    }
+    utl::info FLW 971 "Hold pass $pass: [llength $ends] paths under $margin ps, $done cells slower,\
+      worst [format %.1f [sta::worst_slack -min]] ps"
+    if {$done == 0} break
+  }
+}
+
+# Slew: the driver of every load pin over the limit one flavour faster
+proc vt::repair_slew {limit passes} {
+  set block [ord::get_db_block]
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set drivers [dict create]
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+      set driver ""
+      set over 0
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+        if {$pin eq ""} continue
+        if {[$iterm isOutputSignal]} {
+          set driver $inst
+        } elseif {[get_property $pin slew_max] > $limit} {
+          set over 1
+        }
+      }
+      if {$over && $driver ne ""} {
+        dict set drivers [$driver getName] $driver
+      }
+    }
+    if {[dict size $drivers] == 0} break
+    set done 0
+    foreach inst [dict values $drivers] {
+      incr done [vt::swap $inst $::vt::faster slew]
+    }
+    utl::info FLW 972 "Slew pass $pass: [dict size $drivers] drivers of loads over $limit ps, $done cells faster"
+    if {$done == 0} break
+  }
+}
+
+# Clock drivers of slow leaves one flavour faster
 set resized_clock 0
-set drivers {}
+set drivers [dict create]
 foreach entry [slow_clock_pins $clock_slew_limit] {
   set inst [$block findInst [lindex $entry 0]]
   set net [[$inst findITerm CLK] getNet]
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      dict set drivers [[$iterm getInst] getName] 1
+      dict set drivers [[$iterm getInst] getName] [$iterm getInst]
     }
   }
 }
-foreach name [dict keys $drivers] {
-  set driver [$block findInst $name]
-  set master [[$driver getMaster] getName]
-  if {![regexp {^([A-Z]+x[0-9a-z]+)(_ASAP7_75t_.*)$} $master -> size suffix]} continue
-  set index [lsearch -exact $sizes $size]
-  if {$index < 0 || $index == [llength $sizes] - 1} continue
-  set next [lindex $sizes [expr {$index + 1}]]
-  if {[string index $next 0] ne [string index $size 0]} continue
-  set larger [[ord::get_db] findMaster $next$suffix]
-  if {$larger eq "NULL"} continue
-  $driver swapMaster $larger
-  incr resized_clock
-  utl::info FLW 961 "Clock driver $name from $master to $next$suffix"
+foreach inst [dict values $drivers] {
+  incr resized_clock [vt::swap $inst $vt::faster clock]
 }
+utl::info FLW 961 "$resized_clock clock drivers of slow leaves one flavour faster"
 
-# A routed net's global route can't be rebuilt from its wires (RSZ-0074), so
-# changed nets are estimated from placement. The platform's mean wire has
-# 2.6 times the resistance of M7, where the long top wires run, and the
-# repair then chased delays that the layout doesn't have. M5 lies between.
-est::set_parasitics_src placement
-set_wire_rc -signal -layer M5
+vt::repair_setup 15 8
+vt::repair_slew 300 3
+vt::repair_hold $::env(HOLD_SLACK_MARGIN) 40 4
+vt::repair_setup 5 4
 
-repair_design -slew_margin 10 -cap_margin 10 -verbose
-repair_timing -setup -setup_margin 5 -repair_tns 100 -max_iterations 600 -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-
-foreach net $detoured {
-  $net setDoNotTouch [dict get $kept_nets [$net getName]]
+set file [open $reports/5_4_eco_swaps.txt w]
+foreach entry $vt::log {
+  puts $file [join $entry " "]
 }
+close $file
+utl::info FLW 962 "$vt::swaps flavour swaps, listed in 5_4_eco_swaps.txt"
 
 summary repaired
-
-# ============================================================================
-# Legalize the changed cells
-# ============================================================================
-
-# Cells that kept their size and place are locked, so that only new, resized
-# and keep-out cells move
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
-  set name [$inst getName]
-  if {![dict exists $before $name]} continue
-  lassign [dict get $before $name] master x y
-  if {$master ne [[$inst getMaster] getName]} continue
-  set box [$inst getBBox]
-  if {[$box xMax] > [dbu [expr {$kx1 - $margin}]] && [$box xMin] < [dbu [expr {$kx2 + $margin}]] &&
-      [$box yMax] > [dbu [expr {$ky1 - $margin}]] && [$box yMin] < [dbu [expr {$ky2 + $margin}]]} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-odb::dbBlockage_destroy $halo
-
-# ============================================================================
-# Wires of changed nets
-# ============================================================================
-
-set changed [dict create]
-foreach net $detoured {
-  dict set changed [$net getName] $net
-}
-set touched 0
-foreach inst [$block getInsts] {
-  if {[$inst isBlock]} continue
-  set name [$inst getName]
-  if {[dict exists $before $name]} {
-    lassign [dict get $before $name] master x y
-    lassign [$inst getLocation] now_x now_y
-    if {$master eq [[$inst getMaster] getName] && $x == $now_x && $y == $now_y} continue
-  }
-  incr touched
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    dict set changed [$net getName] $net
-  }
-}
-dict for {name net} $changed {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-utl::info FLW 962 "$touched cells new, resized or moved; wires of [dict size $changed] nets removed"
-
-global_route -end_incremental -allow_congestion -verbose \
-  -congestion_report_file $reports/congestion_eco.rpt
-
-foreach obstruction $row_closures {
-  odb::dbObstruction_destroy $obstruction
-}
-foreach property $default_vias {
-  odb::dbProperty_destroy $property
-}
-orfs_write_db $results/5_4_eco_grt.odb
-
-# ============================================================================
-# Detailed route
-# ============================================================================
-
-source [file join [file dirname [info script]] detail_route.tcl]
-detailed_route -output_drc $reports/5_4_eco_drc.rpt -output_maze $results/eco_maze.log -verbose 1
-
-if {[check_antennas]} {
-  repair_antennas
-  detailed_route -output_drc $reports/5_4_eco_drc.rpt -output_maze $results/eco_maze.log -verbose 1
-}
-check_antennas -report_file $reports/eco_antennas.log
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
+report_checks -corner slow -path_delay max -group_path_count 20 -format end -digits 1
+report_checks -corner fast -path_delay min -group_path_count 10 -format end -digits 1
 
 orfs_write_db $results/5_eco.odb
 orfs_write_sdc $results/5_eco.sdc
