@@ -111,7 +111,8 @@ utl::info FLW 960 "[llength $detoured] nets cross a partition row below M7"
 # Repair
 # ============================================================================
 
-# The stage keeps every wire. A first version rerouted the changed nets
+# The stage keeps every wire. It writes its swaps to a list, which
+# eco_apply.tcl applies to the routed database. A first version rerouted the changed nets
 # incrementally, and the detailed router then counted 3.4 million
 # violations in its first pass on the top (run record, third round), so
 # the repair now only swaps flavours.
@@ -220,11 +221,20 @@ proc vt::repair_setup {margin passes} {
 # setup slack stays above the guard
 proc vt::repair_hold {margin guard passes} {
   for {set pass 1} {$pass <= $passes} {incr pass} {
-    set ends [find_timing_paths -path_delay min -corner fast -group_path_count 200 -endpoint_path_count 1 \
-      -slack_max $margin]
-    if {[llength $ends] == 0} break
+    # Each corner's paths are read before the next search, which frees them
+    set paths 0
+    set insts [dict create]
+    foreach corner {fast slow} {
+      set ends [find_timing_paths -path_delay min -corner $corner -group_path_count 200 \
+        -endpoint_path_count 1 -slack_max $margin]
+      incr paths [llength $ends]
+      foreach inst [vt::path_insts $ends] {
+        dict set insts [$inst getName] $inst
+      }
+    }
+    if {$paths == 0} break
     set done 0
-    foreach inst [vt::path_insts $ends] {
+    foreach inst [dict values $insts] {
       if {[vt::worst_setup_through $inst] < $guard} continue
       incr done [vt::swap $inst $::vt::slower hold]
       if {[vt::worst_setup_through $inst] < $guard / 2.0} {
@@ -232,7 +242,7 @@ proc vt::repair_hold {margin guard passes} {
         vt::swap $inst $::vt::faster undo
       }
     }
-    utl::info FLW 971 "Hold pass $pass: [llength $ends] paths under $margin ps, $done cells slower,\
+    utl::info FLW 971 "Hold pass $pass: $paths paths under $margin ps at both corners, $done cells slower,\
       worst [format %.1f [sta::worst_slack -min]] ps"
     if {$done == 0} break
   }
@@ -303,6 +313,8 @@ utl::info FLW 962 "$vt::swaps flavour swaps, listed in 5_4_eco_swaps.txt"
 summary repaired
 report_checks -corner slow -path_delay max -group_path_count 20 -format end -digits 1
 report_checks -corner fast -path_delay min -group_path_count 10 -format end -digits 1
+report_checks -corner slow -path_delay min -group_path_count 10 -format end -digits 1
 
-orfs_write_db $results/5_eco.odb
-orfs_write_sdc $results/5_eco.sdc
+# Extraction dropped the router's patches from this session's database, so
+# the swaps are applied to the routed database by eco_apply.tcl and this
+# database is not written.

@@ -43,7 +43,7 @@ TOP_PLACE_FILES     := $(addprefix $(TOP_HOOKS)/,global_place.tcl ports.tcl stra
   report.tcl image.tcl)
 TOP_CTS_FILES       := $(TOP_HOOKS)/cts.tcl $(TOP_HOOKS)/restitch.tcl
 TOP_ROUTE_FILES     := $(TOP_HOOKS)/route.tcl $(TOP_HOOKS)/layout.mk
-TOP_ECO_FILES       := $(TOP_HOOKS)/eco.tcl $(TOP_HOOKS)/detail_route.tcl
+TOP_ECO_FILES       := $(TOP_HOOKS)/eco.tcl $(TOP_HOOKS)/eco_apply.tcl $(TOP_HOOKS)/detail_route.tcl
 TOP_FINAL_FILES     := $(TOP_HOOKS)/final.tcl
 
 TOP_SYNTH_KEY     := $(call top_key,$(TOP_RTL),$(TOP_RTL) $(TOP_SDC) $(TOP_CONFIG) $(TOP_HOOKS)/top_files.py \
@@ -120,6 +120,7 @@ $(TOP_ROUTE_DIR)/route.done: $(TOP_ROUTE_DIR)/global_route.done
 $(TOP_ECO_DIR)/eco.done: $(TOP_ROUTE_DIR)/route.done
 	$(call top_seed,$(TOP_ROUTE_DIR),$(TOP_ECO_DIR),5_route.odb 5_route.sdc)
 	$(call top_run,$(TOP_ECO_DIR),run RUN_SCRIPT=$(TOP_HOOKS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco,$(TOP_HOOKS)/layout.mk,$(TOP_LAYOUT_CORES))
+	$(call top_run,$(TOP_ECO_DIR),run RUN_SCRIPT=$(TOP_HOOKS)/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply,$(TOP_HOOKS)/layout.mk,$(TOP_LAYOUT_CORES))
 	touch $@
 
 $(TOP_FINAL_DIR)/final.done: $(TOP_ECO_DIR)/eco.done
