@@ -17,13 +17,12 @@ gds = "build/reduced/alp_part/final.gds"
 # ==============================================================================
 
 # Every signal pin lies on the spine edge at y 0, which the height change
-# leaves in place, so those pins keep their shapes exactly. The supply pins
-# are the M6 straps, of which the shorter core has fewer.
+# leaves in place, so those pins keep their shapes exactly. The comparison
+# takes signal pins only, so the supply straps, of which the shorter core
+# has fewer, need no exception.
 [frozen]
 start = "build/alp_part/final.odb"
 keep = ["ports", "logic", "pins", "pin_order"]
-except = ["VDD", "VSS"]
-reason = "the reduced outline is laid out again from the base's synthesized netlist, so only the tree, repair buffers and sizes may differ from the base layout, and the shorter core has fewer M6 supply straps"
 
 # 76.032 x 177.12 um
 [[goal]]

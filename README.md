@@ -34,11 +34,13 @@ specification's targets against what has been measured, with the run that
 measured each. RTL figures are from commit 1095251 and later. The
 partition's figures are from its layout `final-08acdc7c3e7a` (flow of
 commit c854af9) and its sign-off on commit 679b928, in the record of the
-second closure round. The top's routed figures are from its run with the
-flow of commit 04dfc39 (stage folders `route-6d44d591274d` and
-`final-2b86db65ed6f`), built on the previous partition, whose slice queue
-and budgets have changed since, in the record of the first closure round.
-The top has not been routed on the present partition.
+second closure round. The top's figures are from its layout
+`final-6a4463c6851d`, built on that partition (stages `route-03fdb94fb0aa`,
+flow of commit b395fbc, and the ECO stage `eco-e6997e61bed1`, flow of
+commit bb515a4), and its sign-off run on commit bb515a4, in the record of
+the third closure round. The reduced outline's figures are from the
+reduced partition `final-61e5e9ae61be` and its sign-off, in the same
+record; the reduced top has not been built.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -50,19 +52,19 @@ The top has not been routed on the present partition.
 | Mutants, top | 26 of 30, and 14 of 20 in control | 29 of 30, 20 of 20 | same run |
 | Mutants, partition | 26 of 30, and 14 of 20 in control | 30 of 30, 19 of 20 | partition sign-off of `final-08acdc7c3e7a` |
 | Core clock, partition, slow corner | 1.176 ns, WNS within 59 ps at placement, 0 at sign-off | +21.0 ps at sign-off (met) | partition sign-off of `final-08acdc7c3e7a`, commit 679b928 |
-| Core clock, top, slow corner | as above | -47.6 ps at global route after repair, 5 endpoints; -79.1 ps in the final report and at sign-off, on a crossbar path along the spine into `u_part7/wr_data`; -186.4 ps in flat timing, where that path ends inside the copy (not met); a scratch top on the present partition's global-route views reached -16.2 ps after its global route's repair, on `u_part3/scan_in[0]`, which only the flow times, and -2.1 ps on `u_part3/slice_ready` | `route-6d44d591274d`; `final-2b86db65ed6f`; `make flat-timing`; scratch `route-8f8ac24d461b` |
-| Hold at the fast corner | met | partition +7.5 ps at sign-off; top -7.1 ps in the final report of the top built on the previous partition, on `setup_data` into a setup entry register (not met) | same sign-off; `final-2b86db65ed6f` |
-| SLVT share | 28% of cells at most | partition 19.6% routed; top's own cells 25.5% and whole block 20.2% on the top built on the previous partition (met) | `make part-final-check` on `final-08acdc7c3e7a`; `make top-final-check` on `final-2b86db65ed6f` |
+| Core clock, top, slow corner | as above | +3.9 ps at global route after repair; -52.4 ps routed and extracted, +7.6 ps after the ECO stage's 489 flavour swaps and in the final report; setup passes at sign-off in both modes (met on the partition views); flat timing -105.3 ps on a scan chain head in function mode and -5.3 ps at `u_part7`'s gate enable (not met flat) | `route-03fdb94fb0aa`; `eco-e6997e61bed1`; `final-6a4463c6851d` and its sign-off; `make flat-timing` |
+| Hold at the fast corner | met | partition +7.5 ps at sign-off; top +3.6 ps in the final report, and hold passes at sign-off (met); flat timing -1.9 ps at the slow corner in shift mode, on the views too | partition sign-off; `final-6a4463c6851d` and its sign-off; `make flat-timing` |
+| SLVT share | 28% of cells at most | partition 19.6% routed; top's own cells 26.0% and whole block 20.4% (met); reduced partition 19.8% | `make part-final-check` on `final-08acdc7c3e7a`; `make top-final-check` on `final-6a4463c6851d`; `make part-reduced-final-check` |
 | Partition utilization | 50% | 49.5% routed, with 3,411 hold buffers, core 74.304 x 187.92 um | `make part-final-check` on `final-08acdc7c3e7a` |
 | Channels between partitions | 10 um at most | 5.184 um, checked by `scripts/check_floorplan.py` | `make top-floorplan-ci` |
-| Top routing congestion (review R7) | no overflow | overflow 0 at global route before and after repair, none at the keep-out (met); 1,350 of the 1,376 wires that cross a partition row cross it on M7; 6 router violations after detailed route, M2 spacing to the monitor keep-out's obstruction (not met) | `route-6d44d591274d` (record: top closure, first round) |
-| Scan chains | every flop but the synchronizers' first stages on a chain | partition: 2 chains of 3,193 flops, which shift in the routed netlist; top: 9 chains, each partition's two chains connected as the RTL connects them and then the top's flops, restitched by clock leaf, 57,291 flops in all and 9,730 shift cycles, which shift in the routed netlist | `make part-scan-sim` on `final-08acdc7c3e7a`, `make top-scan-sim` on `final-2b86db65ed6f` (previous partition) |
+| Top routing congestion (review R7) | no overflow | overflow 0 at global route after repair, all 1,376 wires that cross a partition row straight on M7 (`make top-crossings`), detailed route ends with 0 violations, routing passes at sign-off (met) | `route-03fdb94fb0aa`; sign-off of `final-6a4463c6851d` |
+| Scan chains | every flop but the synchronizers' first stages on a chain | partition: 2 chains of 3,193 flops, which shift in the routed netlist; top: 9 chains, each partition's two chains connected as the RTL connects them and then the top's flops, restitched by clock leaf, which shift in the routed netlist | `make part-scan-sim` on `final-08acdc7c3e7a`, `make top-scan-sim` on `final-6a4463c6851d` |
 | No unknown control output after reset | four-state simulation | passes on the routed partition and the routed top | `make part-xprop-sim` and `make top-xprop-sim`, same runs |
 | Partition cells | about 22,000 | 30,242 at placement, interval 12 | `place-9b15bb9f532d` |
-| Top cells | about 16,000 | 35,719 at placement, with port buffers and repeaters; 37,637 routed without fill and taps, 9,412 of them timing repair buffers | `place-4d9bd911aa26`; `final-2b86db65ed6f` |
+| Top cells | about 16,000 | 35,719 at placement, with port buffers and repeaters; 37,710 routed without fill and taps, 9,443 of them timing repair buffers | `place-4d9bd911aa26`; `final-6a4463c6851d` |
 | Constraints of both levels | the specification's budgets | `signoff run --early` passes (SIGNOFF PARTIAL, no failure) on both levels | `make ci` |
-| Static IR drop | 3% per rail, partition's share 1% | partition 0.29% VDD, 0.27% VSS; top VDD 0.744% and VSS 0.734% against its 2% share, on the previous partition (met) | partition sign-off of `final-08acdc7c3e7a`; sign-off checks of `final-2b86db65ed6f` |
-| Reduced outline | passes sign-off | flow and sign-off configurations in place; the reduced partition was placed and routed globally, and its detailed route was stopped unfinished to give the base partition's sign-off the machine (not met) | `make part-reduced-final`, not finished |
+| Static IR drop | 3% per rail, partition's share 1% | partition 0.29% VDD, 0.27% VSS; top: IR drop passes at sign-off against its 2% share (met) | partition sign-off of `final-08acdc7c3e7a`; sign-off of `final-6a4463c6851d` |
+| Reduced outline | passes sign-off | reduced partition routed (setup +16.9 ps, hold +6.8 ps in its final report, 53.0% utilization, pins unchanged by `make part-pins`): every sign-off check passes but `frozen` (its scan chains are stitched again by place, 6,161 of 6,386 flops have another scan input); the reduced top is not built, and a scratch reduced top did not converge in global route (not met) | `final-61e5e9ae61be` and its sign-off; scratch `route-f59ebfca3d31` |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass, among them the base outline's die area, 14,452 um2 (met) | sign-off of `final-08acdc7c3e7a`, commit 679b928 (record: top closure, second round) |
 | Top sign-off | SIGNOFF PASS | not run as a whole on this layout; its checks ran in two `--only` runs. Pass: placement, size, design, structure, grid, crossings, macros, parasitics, corners, power (168.8 mW), exceptions, constrained, sdc, levels, LVS, and gatesim, equiv, rtl and IR drop, which failed only on their stale pending rows (removed since). Fail: slack (-79.1 ps setup, -6.4 ps hold), slew on 259 pins, clock slew on 10 pins, routing (6 keep-out spacing violations), each on the pending list; goals could not judge the bench figure, which an `--only` run without the bench does not measure; DRC did not finish in this session (not met) | sign-off checks of `final-2b86db65ed6f` (record: top closure, first round) |
 
@@ -100,48 +102,35 @@ The partition's core is 49.5% used in its routed layout
 
 ### Known misses and weaknesses
 
-- The top misses setup by 79.1 ps and hold by 7.1 ps in its final report
-  (`final-2b86db65ed6f`). After its global route's repair five endpoints
-  failed, the worst by 47.6 ps: crossbar inputs of `u_part7` (`wr_data`)
-  at the end of long repeater chains along the spine, `u_part3/scan_in[0]`,
-  now wired straight from its west port as the RTL connects it, and
-  `slice_ready`. No ECO stage has been run on the routed top.
-- Flat timing reads -186.4 ps at the slow corner where the top on the
-  partition views reads -79.1 ps: the worst flat paths are the same slow
-  `wr_data` wires of the south row, continued inside the copies to
-  `u_bank/write_data`. Hold agrees (-6.4 ps), and the shift mode meets.
-- Detailed routing ended with 6 violations: M2 wires of the tracker end
-  17 nm from the monitor keep-out's routing obstruction, because the
-  keep-out's placement blockage is the same box as its obstruction.
-- 26 of the 1,376 wires that cross a partition row run down the die's west
-  and east edge gcells on M3 and M5 in global route `route-6d44d591274d`, so
-  `make top-crossings` fails on it. The global router leaves the first and
-  last gcell of an adjusted region at full capacity. Routing obstructions in
-  place of the region adjustment put all 1,376 on M7 in a scratch run, and
-  the stage has not yet been built with them.
-- The top's figures above come from a top built on the previous partition,
-  whose slice queue and budgets have changed since. The top built on the
-  present partition reached global route in this session and meets setup
-  there after repair (+3.9 ps, no failing endpoint, hold +1.9 ps, overflow 0,
-  `route-03fdb94fb0aa`); it has not been routed in detail. A scratch top on the present partition's
-  global-route views met setup after its global route's repair except on
-  `u_part3/scan_in[0]` (-16.2 ps, timed in the flow only) and
-  `u_part3/slice_ready` (-2.1 ps), with 1,375 of the 1,376 row crossings on
-  M7 (record: top closure, second round).
-- The ECO stage (`make top-eco`), the row closures by obstruction and the
-  wider keep-out blockage are in the flow and have not run on a full top
-  build.
-- `make top-crossings` passes on `route-03fdb94fb0aa`: all 1,376 wires that
-  cross a partition row cross it straight on M7. In the scratch run before
-  it one north crossing had jogged a track over on M6.
+- The top (`final-6a4463c6851d`) is not signed off. Its sign-off leaves
+  open the slew of 99 pins over 0.32 ns at the slow corner and of 62 to 65
+  clock gate test enable pins at the typical and fast corners, and the port
+  skew of one port register, `wave_up`, 75.0 ps against 58.8 ps. Both need
+  cells of another size, and so new wires.
+- The ECO stage only swaps flavours. Its first version rerouted the changed
+  nets incrementally, and the detailed router then counted 3.4 million
+  violations in its first pass, on a database where the untouched routed
+  top with one net to route counted none. The cause is not found (record:
+  top closure, third round).
+- Flat timing of the top with the eight partition netlists misses setup by
+  105.3 ps at the head of `u_part3`'s scan chain, reached from the top's
+  `scan_in` port, in function mode, which the top on the partition views
+  does not time there; by 5.3 ps at `u_part7`'s gate enable behind
+  `slice_ready`, where the views meet; and hold by 1.9 ps at the slow
+  corner in shift mode, on the views too, which sign-off, judging hold at
+  the fast corner, passes. The minimum input budgets hold in flat timing,
+  with at least 28.7 ps of margin.
+- The reduced partition fails the frozen-logic check: its flow places the
+  frozen synthesized netlist again and stitches the scan chains by the new
+  places. The reduced top has not been built on it, and a scratch reduced
+  top did not converge in global route. No hand-off folder of the reduced
+  outline exists yet, and no release has been made.
 - The review of the slice queue change (C2) made the gate enable count as
   closed only once the routed partition met setup there, which it does
   (+34.0 ps in the final report of `final-08acdc7c3e7a`, setup +21.0 ps at
   sign-off). Two of the four terms kept apart in synthesis are unused after
   it, and one comment stands above the wrong block; both wait for the next
   change of the module, because any edit of it rebuilds every layout.
-- The minimum input budgets are checked against flat arrivals by
-  `make flat-timing`, which has run only on its self-test case since.
 - The top's scan chains 1 and 2 hold about 9,400 and 9,100 flops against
   about 6,400 for the others.
 - Mutants that survive: the top's bit 20 of the `CLOSE_TIMEOUT` counter
