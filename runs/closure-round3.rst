@@ -207,3 +207,66 @@ one round. The reduced top's north strip above the north row is 8 rows
 (2.16 um) where the base has 15 (4.05 um), which is where the pins of the
 north edge turn down onto their M7 tracks over the row; the congestion map
 was not written, so this cause is not shown.
+
+6. Top final and its checks
+===========================
+
+``final-6a4463c6851d`` starts from ``eco-e6997e61bed1`` (489 swaps applied
+to the routed database). Its final report:
+
+.. code-block:: none
+
+   worst slack max 7.6
+   tns max 0.0
+   worst slack min 3.6
+   tns min 0.0
+   Timing Repair Buffer                   9443    1983.55
+   Sequential cell                        6214    2265.05
+   Total                                159145  150000.59
+
+``make top-final-check`` on it passes: the floorplan rules on the routed
+layout (strips 4.050 um, channels 3.888 to 5.184 um, the keep-out at
+(139.0, 266.6) to (149.0, 276.6), 338 north, 1,038 south and 110 west
+pins) and the SLVT shares:
+
+.. code-block:: none
+
+   PASS  slvt_share       9792 of 37710 top cells, 26.0%
+   PASS  block_slvt_share 65272 of 320574 cells, 20.4% (top 9792 of 37710, 8 x partition 6935 of 35358)
+
+``make netlist-sims`` passes on it and on the partition: scan shift
+through every chain and the four-state simulations of both levels, with
+their self-tests failing on their planted faults as they must.
+
+7. Flat timing
+==============
+
+``make flat-timing`` on ``final-6a4463c6851d`` and the partition's
+``final-08acdc7c3e7a``:
+
+.. code-block:: none
+
+   corner  mode   setup flat  setup top  hold flat  hold top  flat    budget margin
+   slow    func   -105.3      7.6        8.8        8.8       missed  99.6
+   slow    shift  811.2       811.2      -1.9       -1.9      missed  126.4
+   fast    func   166.7       191.0      3.8        3.8       met     28.7
+   fast    shift  981.6       981.6      0.5        0.5       met     39.1
+
+Three misses:
+
+- ``u_part3/u_slice/u_queue/slice_data[1]$_DFF_P_/SI``, -105.3 ps in
+  function mode: the head of a partition scan chain, reached from the top's
+  ``scan_in`` port across the die. The partition alone has +482.6 ps there
+  and the top on the partition views does not report the path in function
+  mode; why the two sessions differ was not traced.
+- ``u_part7/u_slice/u_queue/u_output_gate/u_icg/ENA``, -5.3 ps: the E5 gate
+  enable behind ``slice_ready``, 26.3 ps worse than the partition alone,
+  where the top on the views meets. What the view leaves out here was not
+  traced.
+- ``u_setup_in/head_lanes[1]$_DFF_P_/D``, hold -1.9 ps at the slow corner in
+  shift mode, on the views as well. Sign-off judges hold at the fast corner
+  and passes; the ECO stage's hold search at the slow corner runs on the
+  flow's constraints in function mode, so it did not see this shift path.
+
+The partition's minimum input budgets hold against the flat arrivals in
+every corner and mode, the smallest margin 28.7 ps at the fast corner.

@@ -16,7 +16,7 @@ evaluator and one wave slice.
 
 ![Routed pessac_alp: M4 green, M6 purple, M7 cyan](doc/images/pessac_alp_routed.png)
 
-The first picture shows the routed partition of run `final-67feb738cc39`
+The first picture shows the routed partition of run `final-08acdc7c3e7a`
 (76 x 190 um, pins on the south edge), drawn from its GDS by
 `scripts/gds_picture.py`. The second shows the top placed on the
 partition's tree-stage views in run `place-71965ee9f839`: two rows of four
@@ -24,8 +24,8 @@ partitions, the south row mirrored, and the spine logic between them, with
 the crossbar multiplexers in two bands along the spine's centre line, the
 setup and allocation logic above them and the register block at the west
 end, drawn by `scripts/layout_picture.py`. The third is the routed top of
-run `final-2b86db65ed6f` (327.6 x 488.2 um) with its partitions, drawn from
-its GDS: the wave slices of both rows cross the south row on M7 side by
+run `final-6a4463c6851d` (327.6 x 488.2 um) with its partitions, drawn from
+its GDS by `make pictures`: the wave slices of both rows cross the south row on M7 side by
 side, the setup and quad inputs cross the north row in its middle, and the
 M7 straps stand every 10.8 um.
 
