@@ -270,3 +270,64 @@ Three misses:
 
 The partition's minimum input budgets hold against the flat arrivals in
 every corner and mode, the smallest margin 28.7 ps at the fast corner.
+
+8. Hand-off folders of the base outline
+=======================================
+
+``make part-handoff`` and ``make top-handoff`` wrote
+``build/handoff/base/alp_part`` (from ``final-08acdc7c3e7a``) and
+``build/handoff/base/pessac_alp`` (from ``final-6a4463c6851d``, timed on
+the partition folder's models): database, GDS, abstract, a timing model
+and a SPEF name for each corner, netlist, an SDC for each mode, the pin
+table and a README naming the inputs. Each target checks that every file
+it lists is there and not empty. The reduced outline's folders
+(``make part-handoff-reduced``, ``make top-handoff-reduced``) wait for the
+reduced top.
+
+9. Top sign-off
+===============
+
+``signoff run signoff/pessac_alp.toml --record`` on ``final-6a4463c6851d``
+(commit bb515a4, 10 cores, 4,524 s for its DRC over 324 windows):
+
+.. code-block:: none
+
+   OPEN  electrical   7 of 13 items passed
+   FAIL  slack        33 of 34 items passed
+           fail pending/*: nothing fails under the pending row pessac_alp:slack:*: remove the row
+   FAIL  routing      6 of 7 items passed
+           fail pending/rules/*: nothing fails under the pending row pessac_alp:routing:rules/*: remove the row
+   FAIL  clocks       15 of 17 items passed
+           fail port_skew/func/SS/core_clk: 0.075032 ns (at most 0.0588), wave_up$_DFF_P_/CLK at 0.5789, mean 0.6539; 1 of 735 port registers over
+           fail pending/slew/*: nothing fails under the pending row pessac_alp:clocks:slew/*: remove the row
+   PASS  drc          3 of 3 items passed, 4524 s
+   PASS  lvs          7 of 7 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  mutants      2 of 2 items passed
+   SIGNOFF FAIL pessac_alp (not signed off): 25 passed; failed: routing, slack, clocks; open: electrical
+
+Setup (+7.6 ps) and hold (+3.8 ps) now pass in both modes at both corners,
+routing passes with the keep-out margin and the patches kept, and the
+clock slew that the first round left open passes. The three pending rows
+for them are removed. What fails is the port skew of ``wave_up``, the
+register behind ``wave_valid``, clocked 75.0 ps before the mean of the 735
+port registers; it is on the pending list now, with the slew of 99 pins at
+the slow corner (worst 0.432 ns at ``load_slew9051/A``) and of 62 to 65
+clock gate test enable pins at the typical and fast corners. Both need
+cells of another size and new wires, which the ECO stage cannot yet give.
+
+The reduced partition's sign-off with ``--record`` (``final-61e5e9ae61be``)
+reads SIGNOFF OPEN: 28 checks pass, among them slack (setup +15.2 ps, hold
++6.8 ps), DRC, LVS and the goals of the reduced die area and 55%
+utilization, and ``frozen`` is open on its pending row (section 4).
+
+10. Open after this round
+=========================
+
+- Top: the port skew of ``wave_up`` and the slew of 99 pins need a
+  rerouting ECO, whose detailed route failed in this round for a cause not
+  found; flat timing's three misses (section 7).
+- Reduced outline: the partition's frozen logic (its chains must keep the
+  base's order), the reduced top's global route, and then its sign-off,
+  flat timing, pin comparison and hand-off folders. Release 1.0 waits for
+  these.

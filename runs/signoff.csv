@@ -13,17 +13,32 @@ alp_part,setup_slack_ns,0.020991
 alp_part,synth_cells,31242
 alp_part,timed_endpoints,26512
 alp_part,wire_length_um,210123
+alp_part-reduced,bench_wave_cycles,18
+alp_part-reduced,bench_wave_issue_cycles,5
+alp_part-reduced,cell_area_um2,5434.46
+alp_part-reduced,core_area_um2,13000.2
+alp_part-reduced,die_area_um2,13466.8
+alp_part-reduced,excepted_endpoints,0
+alp_part-reduced,exceptions,2
+alp_part-reduced,hold_slack_ns,0.006775
+alp_part-reduced,period_ns,1.176
+alp_part-reduced,power_mw,18.9751
+alp_part-reduced,setup_slack_ns,0.015177
+alp_part-reduced,synth_cells,31242
+alp_part-reduced,timed_endpoints,26512
+alp_part-reduced,wire_length_um,207933
 pessac_alp,bench_wave_cycles,18
-pessac_alp,cell_area_um2,6998.47
+pessac_alp,bench_wave_issue_cycles,5
+pessac_alp,cell_area_um2,6575.32
 pessac_alp,core_area_um2,159753
 pessac_alp,die_area_um2,159930
 pessac_alp,excepted_endpoints,356
 pessac_alp,exceptions,9
-pessac_alp,hold_slack_ns,-0.044094
+pessac_alp,hold_slack_ns,0.003798
 pessac_alp,max_delays_ns,1.176
 pessac_alp,period_ns,1.176
-pessac_alp,power_mw,170.382
-pessac_alp,setup_slack_ns,-0.219816
-pessac_alp,synth_cells,26751
-pessac_alp,timed_endpoints,35356
-pessac_alp,wire_length_um,1.31862e+06
+pessac_alp,power_mw,168.655
+pessac_alp,setup_slack_ns,0.007579
+pessac_alp,synth_cells,26724
+pessac_alp,timed_endpoints,35340
+pessac_alp,wire_length_um,1.30231e+06

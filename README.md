@@ -52,21 +52,21 @@ record; the reduced top has not been built.
 | Mutants, top | 26 of 30, and 14 of 20 in control | 29 of 30, 20 of 20 | same run |
 | Mutants, partition | 26 of 30, and 14 of 20 in control | 30 of 30, 19 of 20 | partition sign-off of `final-08acdc7c3e7a` |
 | Core clock, partition, slow corner | 1.176 ns, WNS within 59 ps at placement, 0 at sign-off | +21.0 ps at sign-off (met) | partition sign-off of `final-08acdc7c3e7a`, commit 679b928 |
-| Core clock, top, slow corner | as above | +3.9 ps at global route after repair; -52.4 ps routed and extracted, +7.6 ps after the ECO stage's 489 flavour swaps and in the final report; setup passes at sign-off in both modes (met on the partition views); flat timing -105.3 ps on a scan chain head in function mode and -5.3 ps at `u_part7`'s gate enable (not met flat) | `route-03fdb94fb0aa`; `eco-e6997e61bed1`; `final-6a4463c6851d` and its sign-off; `make flat-timing` |
+| Core clock, top, slow corner | as above | +3.9 ps at global route after repair; -52.4 ps routed and extracted, +7.6 ps after the ECO stage's 489 flavour swaps and in the final report; every setup item passes at sign-off in both modes, whose slack check fails only on a pending row that no longer fails (met on the partition views); flat timing -105.3 ps on a scan chain head in function mode and -5.3 ps at `u_part7`'s gate enable (not met flat) | `route-03fdb94fb0aa`; `eco-e6997e61bed1`; `final-6a4463c6851d` and its sign-off; `make flat-timing` |
 | Hold at the fast corner | met | partition +7.5 ps at sign-off; top +3.6 ps in the final report, and hold passes at sign-off (met); flat timing -1.9 ps at the slow corner in shift mode, on the views too | partition sign-off; `final-6a4463c6851d` and its sign-off; `make flat-timing` |
 | SLVT share | 28% of cells at most | partition 19.6% routed; top's own cells 26.0% and whole block 20.4% (met); reduced partition 19.8% | `make part-final-check` on `final-08acdc7c3e7a`; `make top-final-check` on `final-6a4463c6851d`; `make part-reduced-final-check` |
 | Partition utilization | 50% | 49.5% routed, with 3,411 hold buffers, core 74.304 x 187.92 um | `make part-final-check` on `final-08acdc7c3e7a` |
 | Channels between partitions | 10 um at most | 5.184 um, checked by `scripts/check_floorplan.py` | `make top-floorplan-ci` |
-| Top routing congestion (review R7) | no overflow | overflow 0 at global route after repair, all 1,376 wires that cross a partition row straight on M7 (`make top-crossings`), detailed route ends with 0 violations, routing passes at sign-off (met) | `route-03fdb94fb0aa`; sign-off of `final-6a4463c6851d` |
+| Top routing congestion (review R7) | no overflow | overflow 0 at global route after repair, all 1,376 wires that cross a partition row straight on M7 (`make top-crossings`), detailed route ends with 0 violations, and every routing item passes at sign-off, whose only failure there is a pending row that no longer fails (met) | `route-03fdb94fb0aa`; sign-off of `final-6a4463c6851d` |
 | Scan chains | every flop but the synchronizers' first stages on a chain | partition: 2 chains of 3,193 flops, which shift in the routed netlist; top: 9 chains, each partition's two chains connected as the RTL connects them and then the top's flops, restitched by clock leaf, which shift in the routed netlist | `make part-scan-sim` on `final-08acdc7c3e7a`, `make top-scan-sim` on `final-6a4463c6851d` |
 | No unknown control output after reset | four-state simulation | passes on the routed partition and the routed top | `make part-xprop-sim` and `make top-xprop-sim`, same runs |
 | Partition cells | about 22,000 | 30,242 at placement, interval 12 | `place-9b15bb9f532d` |
 | Top cells | about 16,000 | 35,719 at placement, with port buffers and repeaters; 37,710 routed without fill and taps, 9,443 of them timing repair buffers | `place-4d9bd911aa26`; `final-6a4463c6851d` |
 | Constraints of both levels | the specification's budgets | `signoff run --early` passes (SIGNOFF PARTIAL, no failure) on both levels | `make ci` |
 | Static IR drop | 3% per rail, partition's share 1% | partition 0.29% VDD, 0.27% VSS; top: IR drop passes at sign-off against its 2% share (met) | partition sign-off of `final-08acdc7c3e7a`; sign-off of `final-6a4463c6851d` |
-| Reduced outline | passes sign-off | reduced partition routed (setup +16.9 ps, hold +6.8 ps in its final report, 53.0% utilization, pins unchanged by `make part-pins`): every sign-off check passes but `frozen` (its scan chains are stitched again by place, 6,161 of 6,386 flops have another scan input); the reduced top is not built, and a scratch reduced top did not converge in global route (not met) | `final-61e5e9ae61be` and its sign-off; scratch `route-f59ebfca3d31` |
+| Reduced outline | passes sign-off | reduced partition routed (setup +16.9 ps, hold +6.8 ps in its final report, 53.0% utilization, pins unchanged by `make part-pins`): SIGNOFF OPEN, 28 checks pass and `frozen` is open (its scan chains are stitched again by place, 6,161 of 6,386 flops have another scan input); the reduced top is not built, and a scratch reduced top did not converge in global route (not met) | `final-61e5e9ae61be` and its sign-off with `--record`, commit 0b9b636; scratch `route-f59ebfca3d31` |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass, among them the base outline's die area, 14,452 um2 (met) | sign-off of `final-08acdc7c3e7a`, commit 679b928 (record: top closure, second round) |
-| Top sign-off | SIGNOFF PASS | not run as a whole on this layout; its checks ran in two `--only` runs. Pass: placement, size, design, structure, grid, crossings, macros, parasitics, corners, power (168.8 mW), exceptions, constrained, sdc, levels, LVS, and gatesim, equiv, rtl and IR drop, which failed only on their stale pending rows (removed since). Fail: slack (-79.1 ps setup, -6.4 ps hold), slew on 259 pins, clock slew on 10 pins, routing (6 keep-out spacing violations), each on the pending list; goals could not judge the bench figure, which an `--only` run without the bench does not measure; DRC did not finish in this session (not met) | sign-off checks of `final-2b86db65ed6f` (record: top closure, first round) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL in a full run (25 checks pass, DRC and LVS among them; setup +7.6 ps, hold +3.8 ps, power 168.7 mW). What fails: the wave_up port skew, 75.0 ps against 58.8 ps, and three pending rows that no longer fail (slack, clock slew, routing), removed since; slew on 99 pins is open on the pending list (not met) | full sign-off of `final-6a4463c6851d` with `--record`, commit bb515a4 (record: top closure, third round) |
 
 Both levels are routed in detail. The top is timed on the partition's
 views, and flat timing checks that against both netlists. Every SRAM figure
