@@ -331,3 +331,19 @@ utilization, and ``frozen`` is open on its pending row (section 4).
   base's order), the reduced top's global route, and then its sign-off,
   flat timing, pin comparison and hand-off folders. Release 1.0 waits for
   these.
+
+With the pending list of commit 0b9b636, an ``--only
+slack,clocks,routing,electrical`` run on the same layout (no sign-off)
+reads:
+
+.. code-block:: none
+
+   OPEN  electrical   7 of 13 items passed, 223 s
+   PASS  slack        33 of 33 items passed, 224 s
+   PASS  routing      6 of 6 items passed, 515 s
+   OPEN  clocks       15 of 16 items passed, 659 s
+   SIGNOFF PARTIAL pessac_alp (not signed off): 2 passed; open: clocks, electrical
+
+So a full run on this layout with the present pending list would end
+SIGNOFF OPEN, on the port skew and the slew; the full run has not been
+repeated.

@@ -66,7 +66,7 @@ record; the reduced top has not been built.
 | Static IR drop | 3% per rail, partition's share 1% | partition 0.29% VDD, 0.27% VSS; top: IR drop passes at sign-off against its 2% share (met) | partition sign-off of `final-08acdc7c3e7a`; sign-off of `final-6a4463c6851d` |
 | Reduced outline | passes sign-off | reduced partition routed (setup +16.9 ps, hold +6.8 ps in its final report, 53.0% utilization, pins unchanged by `make part-pins`): SIGNOFF OPEN, 28 checks pass and `frozen` is open (its scan chains are stitched again by place, 6,161 of 6,386 flops have another scan input); the reduced top is not built, and a scratch reduced top did not converge in global route (not met) | `final-61e5e9ae61be` and its sign-off with `--record`, commit 0b9b636; scratch `route-f59ebfca3d31` |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass, among them the base outline's die area, 14,452 um2 (met) | sign-off of `final-08acdc7c3e7a`, commit 679b928 (record: top closure, second round) |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL in a full run (25 checks pass, DRC and LVS among them; setup +7.6 ps, hold +3.8 ps, power 168.7 mW). What fails: the wave_up port skew, 75.0 ps against 58.8 ps, and three pending rows that no longer fail (slack, clock slew, routing), removed since; slew on 99 pins is open on the pending list (not met) | full sign-off of `final-6a4463c6851d` with `--record`, commit bb515a4 (record: top closure, third round) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL in a full run (25 checks pass, DRC and LVS among them; setup +7.6 ps, hold +3.8 ps, power 168.7 mW). What fails: the wave_up port skew, 75.0 ps against 58.8 ps, and three pending rows that no longer fail (slack, clock slew, routing), removed since; slew on 99 pins is open on the pending list. An `--only slack,clocks,routing,electrical` run with the present pending list passes slack and routing and leaves clocks and electrical open (not met) | full sign-off of `final-6a4463c6851d` with `--record`, commit bb515a4 (record: top closure, third round) |
 
 Both levels are routed in detail. The top is timed on the partition's
 views, and flat timing checks that against both netlists. Every SRAM figure
