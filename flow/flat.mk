@@ -89,3 +89,5 @@ flat-timing-selftest:
 	sed 's/: 1176.0}/: 60.0}/' $(FLAT_CASES)/top.sdc > $(FLAT_SELFTEST)/short_period.sdc
 	$(FLAT_CASE) --part-spef $(FLAT_CASES)/part.spef --top-sdc $(FLAT_SELFTEST)/short_period.sdc \
 	  --out $(FLAT_SELFTEST)/short_period --corners slow --modes func --expect-fail "negative slack flat"
+	$(FLAT_CASE) --part-spef $(FLAT_CASES)/part.spef --out $(FLAT_SELFTEST)/pin_slew \
+	  --corners slow --modes func --pin-slew 1 --expect-fail "partition input transition"

@@ -47,6 +47,7 @@ def session_env(args, kind, corner, mode):
         "FLAT_PART_LIB": os.path.join(args.part_views, f"alp_part_{corner}.lib"),
         "FLAT_COPIES": str(args.copies),
         "FLAT_UNANNOTATED": str(args.unannotated),
+        "FLAT_PIN_SLEW": str(args.pin_slew),
     })
     return env
 
@@ -116,6 +117,8 @@ LINES = [
     ("reference", re.compile(r"^reference (\S+) (\S+) (\S+) early (-?\d+\.\d+) mean (-?\d+\.\d+) registers (\d+)$")),
     ("budget", re.compile(r"^budget (\S+) (-?\d+\.\d+) (\S+) pins (\d+) unloaded (\d+) untimed (\d+) "
                           r"arrival (?:none|(-?\d+\.\d+) (\S+) (\S+) margin (-?\d+\.\d+))$")),
+    ("pin_slews", re.compile(r"^pin_slews limit (-?\d+\.\d+) copies (\d+)$")),
+    ("pin_slew", re.compile(r"^pin_slew (\S+) pins (\d+) over (\d+) worst (-?\d+\.\d+) (\S+)$")),
     ("endpoints", re.compile(r"^endpoints (\d+) (\S+)$")),
     ("seconds", re.compile(r"^seconds read (\d+) constraints (\d+) groups (\d+) coverage (\d+) budgets (\d+) "
                            r"endpoints (\d+) total (\d+)$")),
@@ -201,6 +204,13 @@ def parse_report(path, kind, corner, mode):
                                   "margin": float(values[9])})
                 copies = data["budgets"]["copies"].setdefault((values[0], float(values[1])), {})
                 copies[values[2]] = entry
+        elif key == "pin_slews":
+            data["pin_slews"] = {"limit": float(values[0]), "count": int(values[1]), "copies": {}}
+        elif key == "pin_slew":
+            if "pin_slews" not in data:
+                raise Failure(f"{path}:{number}: pin_slew line ahead of its limit")
+            data["pin_slews"]["copies"][values[0]] = {"pins": int(values[1]), "over": int(values[2]),
+                                                      "worst": float(values[3]), "pin": values[4]}
         elif key == "endpoints":
             data["endpoints"] = parse_endpoints(os.path.join(os.path.dirname(path), values[1]), int(values[0]))
         elif key == "seconds":
@@ -220,6 +230,12 @@ def parse_report(path, kind, corner, mode):
             raise Failure(f"{path}: no {check} section")
     if kind == "flat":
         check_budgets(path, data)
+    if kind == "top":
+        if "pin_slews" not in data:
+            raise Failure(f"{path}: no pin_slews section")
+        if sorted(data["pin_slews"]["copies"]) != sorted(data["design"]["copies"]) or \
+                len(data["pin_slews"]["copies"]) != data["pin_slews"]["count"]:
+            raise Failure(f"{path}: pin_slew lines do not match the copies")
     if kind != "top" and "endpoints" not in data:
         raise Failure(f"{path}: no endpoints line")
     if not data["end"]:
@@ -407,6 +423,14 @@ def write_table(args, results, seconds):
                         "largest loss", "flat", "at endpoint", "1 ps worse", "unmatched"), rows)
         lines.append("")
 
+        slews = top["pin_slews"]
+        rows = [(copy, entry["pins"], entry["over"], slack(entry["worst"]), entry["pin"])
+                for copy, entry in sorted(slews["copies"].items())]
+        lines.append(f"Transition at the partitions' input pins, top on the views, against "
+                     f"{slews['limit']:.0f} ps")
+        lines += table(("copy", "pins", "over", "worst", "worst pin"), rows)
+        lines.append("")
+
         budgets = flat["budgets"]
         references = ", ".join(f"{copy} {entry['pin']} (early {entry['early']:.1f}, mean {entry['mean']:.1f} "
                                f"of {entry['registers']})" for copy, entry in budgets["references"].items())
@@ -448,6 +472,8 @@ def main():
     parser.add_argument("--part-views", required=True, help="folder with alp_part_CORNER.lib")
     parser.add_argument("--copies", type=int, default=8)
     parser.add_argument("--unannotated", type=int, default=8)
+    parser.add_argument("--pin-slew", type=float, default=320.0,
+                        help="transition limit at partition input pins in ps, the cells' max_transition")
     parser.add_argument("--corners", nargs="+", default=["slow", "fast"])
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--threads", type=int, default=4)
@@ -515,7 +541,7 @@ def flat_timing(args):
         if copies != sessions_here["top"]["design"]["copies"]:
             raise Failure(f"{corner} {mode}: the flat and top sessions name different copies")
     verdicts = write_table(args, results, seconds)
-    faults = coverage_faults(results) + budget_faults(results)
+    faults = coverage_faults(results) + budget_faults(results) + pin_slew_faults(results)
     if faults:
         raise Failure("; ".join(faults) + f" (table in {args.report})")
     return verdicts
@@ -549,6 +575,20 @@ def budget_faults(results):
                 entry = row["worst"][1]
                 faults.append(f"minimum input budget not honoured: {label}, arrival {entry['arrival']:.1f} ps "
                               f"at {entry['pin']}, margin {entry['margin']:.1f} ps")
+    return faults
+
+
+# A partition pin whose transition is over the cells' limit fails the run,
+# at either corner: the views and the top's sign-off do not count it.
+def pin_slew_faults(results):
+    faults = []
+    for (corner, mode), sessions in results.items():
+        slews = sessions["top"]["pin_slews"]
+        for copy, entry in sorted(slews["copies"].items()):
+            if entry["over"]:
+                faults.append(f"partition input transition over {slews['limit']:.0f} ps: {corner} {mode} {copy} "
+                              f"{entry['over']} of {entry['pins']} pins, worst {entry['worst']:.1f} ps at "
+                              f"{entry['pin']}")
     return faults
 
 

@@ -603,6 +603,46 @@ if {$kind eq "flat"} {
 set budgeted [clock seconds]
 stamp "budgets reported"
 
+# ==============================================================================
+# Transition at the partitions' input pins
+# ==============================================================================
+
+# The partition's views are characterized at 0 ps input transition and carry
+# no transition limit on their pins, so neither the top on the views nor the
+# top's sign-off counts the transition that the top's wire delivers at a
+# partition pin, while the partition's first cell sees it. The top session
+# reports each copy's worst against the cells' limit.
+if {$kind eq "top"} {
+  set limit $::env(FLAT_PIN_SLEW)
+  puts $report "pin_slews limit [format %.2f $limit] copies [llength $copies]"
+  foreach copy $copies {
+    set worst ""
+    set over 0
+    set count 0
+    foreach pin [get_pins -filter "direction == input" $copy/*] {
+      if {[get_nets -quiet -of_objects $pin] eq ""} {
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      if {![string is double -strict $slew]} {
+        error "no transition at [get_full_name $pin]"
+      }
+      incr count
+      if {$slew > $limit} {
+        incr over
+      }
+      if {$worst eq "" || $slew > [lindex $worst 0]} {
+        set worst [list $slew [get_full_name $pin]]
+      }
+    }
+    if {$worst eq ""} {
+      error "$copy has no connected input pin"
+    }
+    puts $report [join [list pin_slew $copy pins $count over $over worst [format %.2f [lindex $worst 0]] \
+      [lindex $worst 1]]]
+  }
+}
+
 if {$kind ne "top"} {
   set stream [open $out.endpoints w]
   set count 0
