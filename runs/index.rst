@@ -89,4 +89,7 @@ and the scratch runs of the closure round, which are read before it.
    pessac_alp flat, rd 4     flat timing   -105.6  -111.6      +5.0   \-        \-   \-          top closure, fourth round
    alp_part reduced, chains  detail route  \-      \-          \-     \-        \-   \-          top closure, fourth round
    pessac_alp sign-off rd 4  sign-off      +11.8   \-          +5.0   \-        0    6,591       top closure, fourth round
+   pessac_alp ECO, slew 2    ECO           \-      \-          \-     \-        \-   \-          top closure, fifth round
+   alp_part reduced, rd 5    final         +9.5    0           \-     \-        0    \-          top closure, fifth round
+   alp_part red. sign-off 2  sign-off      +11.1   \-          +5.9   \-        \-   5,446.8     top closure, fifth round
    ========================  ============  ======  ==========  =====  ========  ===  ==========  ====================================

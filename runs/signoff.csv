@@ -15,18 +15,18 @@ alp_part,timed_endpoints,26512
 alp_part,wire_length_um,210123
 alp_part-reduced,bench_wave_cycles,18
 alp_part-reduced,bench_wave_issue_cycles,5
-alp_part-reduced,cell_area_um2,5434.46
+alp_part-reduced,cell_area_um2,5446.81
 alp_part-reduced,core_area_um2,13000.2
 alp_part-reduced,die_area_um2,13466.8
 alp_part-reduced,excepted_endpoints,0
 alp_part-reduced,exceptions,2
-alp_part-reduced,hold_slack_ns,0.006775
+alp_part-reduced,hold_slack_ns,0.005927
 alp_part-reduced,period_ns,1.176
-alp_part-reduced,power_mw,18.9751
-alp_part-reduced,setup_slack_ns,0.015177
+alp_part-reduced,power_mw,19.0755
+alp_part-reduced,setup_slack_ns,0.011129
 alp_part-reduced,synth_cells,31242
 alp_part-reduced,timed_endpoints,26512
-alp_part-reduced,wire_length_um,207933
+alp_part-reduced,wire_length_um,231786
 pessac_alp,bench_wave_cycles,18
 pessac_alp,bench_wave_issue_cycles,5
 pessac_alp,cell_area_um2,6590.9
