@@ -67,7 +67,7 @@ the reduced top has been built to global route only.
 | Constraints of both levels | the specification's budgets | `signoff run --early` passes (SIGNOFF PARTIAL, no failure) on both levels | `make ci` |
 | Static IR drop | 3% per rail, partition's share 1% | partition 0.29% VDD, 0.27% VSS; top: IR drop passes at sign-off against its 2% share (met) | partition sign-off of `final-08acdc7c3e7a`; sign-off of `final-6a4463c6851d` |
 | Reduced outline | passes sign-off | reduced partition rebuilt with the base's scan chain order: `final-f89072f91131` (setup +9.47 ps, TNS 0 in its final report, 53.1% utilization, 783 pins unchanged by `make part-pins-reduced`); its first sign-off read SIGNOFF FAIL on two items only, the stale pending row of its frozen logic (removed since) and the record's wire length; the verdict of the second run, with `--record`, was lost with its machine. The reduced top routes globally with overflow 0 and setup -12.3 ps on one endpoint, on the earlier reduced partition's views, not further (not met) | `final-f89072f91131` and its sign-offs (record: top closure, fifth round); scratch `route-a68afccf38f3` |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass, among them the base outline's die area, 14,452 um2 (met) | sign-off of `final-08acdc7c3e7a`, commit 679b928 (record: top closure, second round) |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass, among them the base outline's die area, 14,452 um2, setup +21.0 ps, hold +7.5 ps, power 18.98 mW (met) | sign-off of `final-08acdc7c3e7a`, commit 679b928 (record: top closure, second round); the same layout rebuilt by `make part-final` on a new machine and signed off again at commit 09d66ea with the same verdict |
 | Top sign-off | SIGNOFF PASS | SIGNOFF OPEN in a full run: 28 checks pass, DRC, LVS, routing, clocks (the `wave_up` port skew closed) and slack among them (setup +11.8 ps, hold +5.0 ps, power 168.65 mW); electrical is open on the pending slew row alone, 91 pins over 0.32 ns at the slow corner (not met) | full sign-off of `final-f45b5c5db433` with `--record`, commit f0745fe (record: top closure, fourth round) |
 
 Both levels are routed in detail. The top is timed on the partition's
