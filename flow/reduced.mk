@@ -219,7 +219,11 @@ RTOP_CTS_KEY       := $(call reduced_key,$(RTOP_PLACE_KEY) $(TOP_LAYOUT_CORES),$
 RTOP_ROUTE_KEY     := $(call reduced_key,$(RTOP_CTS_KEY),$(TOP_ROUTE_FILES) $(RTOP_ROUTE_PATCH))
 RTOP_ECO_KEY       := $(call reduced_key,$(RTOP_ROUTE_KEY),$(TOP_ECO_FILES))
 RTOP_TRIM_KEY      := $(call reduced_key,$(RTOP_ECO_KEY),$(TOP_TRIM_FILES))
-RTOP_FINAL_KEY     := $(call reduced_key,$(RTOP_TRIM_KEY),$(TOP_FINAL_FILES) $(wildcard $(RTOP_PART_VIEWS)/alp_part.gds))
+RTOP_GDS_KEY       := $(shell $(TOP_PYTHON) $(TOP_ROOT)/scripts/gds_key.py $(wildcard $(RTOP_PART_VIEWS)/alp_part.gds) || echo error)
+ifeq ($(lastword $(RTOP_GDS_KEY)),error)
+$(error scripts/gds_key.py could not read the partition's GDS)
+endif
+RTOP_FINAL_KEY     := $(call reduced_key,$(RTOP_TRIM_KEY) $(RTOP_GDS_KEY),$(TOP_FINAL_FILES) $(TOP_ROOT)/scripts/gds_key.py)
 
 RTOP_HOOKS_DIR     := $(RTOP_OUT)/hooks-$(RTOP_HOOKS_KEY)
 RTOP_NETLIST_DIR   := $(RTOP_OUT)/netlist-$(RTOP_NETLIST_KEY)

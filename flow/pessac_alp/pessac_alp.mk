@@ -55,7 +55,12 @@ TOP_CTS_KEY       := $(call top_key,$(TOP_PLACE_KEY),$(TOP_CTS_FILES))
 TOP_ROUTE_KEY     := $(call top_key,$(TOP_CTS_KEY),$(TOP_ROUTE_FILES))
 TOP_ECO_KEY       := $(call top_key,$(TOP_ROUTE_KEY),$(TOP_ECO_FILES))
 TOP_TRIM_KEY      := $(call top_key,$(TOP_ECO_KEY),$(TOP_TRIM_FILES))
-TOP_FINAL_KEY     := $(call top_key,$(TOP_TRIM_KEY),$(TOP_FINAL_FILES) $(wildcard $(TOP_PART_VIEWS)/alp_part.gds))
+# The partition's GDS counts by its content without the dates written in it
+TOP_GDS_KEY       := $(shell $(TOP_PYTHON) $(TOP_ROOT)/scripts/gds_key.py $(wildcard $(TOP_PART_VIEWS)/alp_part.gds) || echo error)
+ifeq ($(lastword $(TOP_GDS_KEY)),error)
+$(error scripts/gds_key.py could not read the partition's GDS)
+endif
+TOP_FINAL_KEY     := $(call top_key,$(TOP_TRIM_KEY) $(TOP_GDS_KEY),$(TOP_FINAL_FILES) $(TOP_ROOT)/scripts/gds_key.py)
 
 TOP_SYNTH_DIR     := $(TOP_OUT)/synth-$(TOP_SYNTH_KEY)
 TOP_FLOORPLAN_DIR := $(TOP_OUT)/floorplan-$(TOP_FLOORPLAN_KEY)
