@@ -151,3 +151,41 @@ power 19.08 mW, wire length 231,786 um), but the machine that ran it was
 replaced before its verdict was read, and its report is lost. The reduced
 partition is therefore not counted as signed off until the run is made
 again on a rebuilt layout.
+
+4. Rebuild on a new machine
+===========================
+
+The machine was replaced, and ``make part-final`` and ``make top-final``
+rebuilt both levels from committed files (partition at 4 threads, top
+layout stages at 8). The partition came out in the same stage folders as
+before (``route-cc5dd65c2793``, ``final-08acdc7c3e7a``) and passed its
+sign-off again at commit 09d66ea (SIGNOFF PASS, 29 checks, setup +21.0 ps,
+hold +7.5 ps, power 18.98 mW, the record check within its limits). The top
+came out in the same folders up to ``trim-f0f7e9f5f45f``; its final stage
+got the new folder ``final-c1b15940c74e`` only because the partition's GDS
+carries the date it was written, which the stage key hashed. Since commit
+64f36bf the key reads the GDS without its dates (``scripts/gds_key.py``).
+
+``make flat-timing`` on ``final-c1b15940c74e`` (commit 64f36bf, 4 threads)
+gives the fourth round's slack again (slow corner func setup -105.6 ps flat
+against +11.8 ps on the views; shift mode and the fast corner met; hold
++9.8 and +5.0 ps) and now fails on the partition input transitions, as the
+probe of section 1 read them:
+
+.. code-block:: none
+
+   Transition at the partitions' input pins, top on the views, against 320 ps
+   copy     pins  over  worst  worst pin
+   u_part0  513   28    570.1  u_part0/hdr_wave[1]
+   u_part1  513   20    550.1  u_part1/hdr_wave[1]
+   u_part2  513   14    499.5  u_part2/scan_in[0]
+   u_part3  513   29    762.3  u_part3/scan_in[0]
+   u_part4  513   28    573.0  u_part4/wr_word[9]
+   u_part5  513   20    621.8  u_part5/scan_mode
+   u_part6  513   5     800.6  u_part6/scan_mode
+   u_part7  513   16    898.9  u_part7/scan_mode
+
+That is 160 of 4,104 pins at the slow corner in func mode (the
+shift mode reads the same; the fast corner 141 in both modes). The reduced partition's stages were resumed to its
+detailed route (``route-28d2907b894e``), which had not ended when the
+round landed.
