@@ -52,6 +52,26 @@ if {$routed} {
 
 write_timing_model -library_name ${design}_$corner $::env(VIEW_OUT)/${design}_$corner.lib
 
+# The model carries no transition limit on its inputs, so neither the top's
+# repair nor its timing counted the transition that its wires deliver to a
+# partition pin, and the level's first cell behind the pin saw up to 0.90 ns
+# in flat timing. Each input pin gets the cells' own limit, the
+# default_max_transition of 320 ps in every corner's Liberty of the kit.
+set pin_limit 320.0
+set path $::env(VIEW_OUT)/${design}_$corner.lib
+set file [open $path]
+set text [read $file]
+close $file
+set inputs [regsub -all {(\n\s*pin\("[^"]*"\) \{\n(\s*)direction : input;)} $text \
+  "\\1\n\\2max_transition : $pin_limit;" text]
+if {$inputs == 0} {
+  error "No input pin found in $path to carry the transition limit"
+}
+set file [open $path w]
+puts -nonewline $file $text
+close $file
+puts "Transition limit of $pin_limit ps on $inputs input pins of $path"
+
 # The top delays its own registers to this mean, counted from the clock pin
 if {$design eq "alp_part"} {
   set file [open $::env(VIEW_OUT)/alp_part_$corner.arrival w]

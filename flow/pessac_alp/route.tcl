@@ -85,7 +85,18 @@ report_checks -corner slow -path_delay max -group_path_count 3 -format full_cloc
 # change in the floorplan or the netlist, and the last run spent an hour on
 # them for 3 ps.
 global_route -start_incremental
-repair_design_helper
+
+# The SDC holds the test inputs by case analysis, under which their nets
+# carry no transition, so the resizer left them to the placement's estimate:
+# 55 clock gate test enables behind one BUFx16f read 0.43 ns routed against
+# 0.32. Their case analysis is lifted for the design repair and set again,
+# to the flow's function mode, for the timing repair. The routed slew of the
+# long wires came out above the global route's estimate, so the repair keeps
+# a margin of 20%.
+set test_ports [get_ports {scan_mode scan_en}]
+unset_case_analysis $test_ports
+repair_design -slew_margin 20 -verbose
+set_case_analysis 0 $test_ports
 repair_timing_helper -max_iterations 300
 detailed_placement
 global_route -end_incremental -allow_congestion -verbose \
