@@ -199,6 +199,39 @@ set test_ports [get_ports {scan_mode scan_en}]
 unset_case_analysis $test_ports
 repair_design -slew_margin 15 -cap_margin 10 -verbose
 set_case_analysis 0 $test_ports
+
+# A port wire across a partition row is kept whole and don't-touch
+# (ports.tcl), since no cell can stand on the row, so the resizer leaves it:
+# the fourth round's sign-off read 0.32 to 0.38 ns at the port repeaters and
+# output buffers at its far end. A crossing whose worst load reads over
+# 290 ps gets the largest buffer of its driver's flavour.
+set crossing_driver BUFx16f_ASAP7_75t
+set crossings_upsized 0
+foreach net [$block getNets] {
+  if {![$net isDoNotTouch] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+  set driver ""
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {$pin eq ""} continue
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[get_property $pin slew_max] > $worst} {
+      set worst [get_property $pin slew_max]
+    }
+  }
+  if {$driver eq "" || $worst <= 290.0} continue
+  if {![regexp {^BUFx[0-9a-z]+_ASAP7_75t_(SL|R|L)$} [[$driver getMaster] getName] -> flavour]} {
+    utl::warn FLW 978 "[$net getName]: driver [$driver getName] is no buffer, left at [format %.1f $worst] ps"
+    continue
+  }
+  set target ${crossing_driver}_$flavour
+  if {[[$driver getMaster] getName] eq $target} continue
+  replace_cell [$driver getName] $target
+  incr crossings_upsized
+  utl::info FLW 979 "[$net getName]: [$driver getName] to $target, worst load [format %.1f $worst] ps"
+}
+utl::info FLW 980 "$crossings_upsized row crossing drivers upsized"
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_iterations 300 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 summary sized
