@@ -11,6 +11,10 @@
 # the base in more than a size.
 REDUCED_OUT   := $(abspath $(BUILD))/reduced
 REDUCED_CORES := 4
+# The partition's clock tree, route and final stages run at seven threads
+# beside the top's eight; each stage repeats exactly at its own fixed count.
+# At four, its detailed route took 11,733 s.
+RPART_LAYOUT_CORES := 7
 
 reduced_key = $(shell (echo $(1); cat /dev/null $(2)) | sha1sum | cut -c1-12)
 
@@ -43,7 +47,7 @@ RPART_HOOKS             := $(RPART_HOOKS_DIR)/flow/alp_part
 RPART_NETLIST_KEY   := $(call reduced_key,$(PART_SYNTH_KEY) frozen,)
 RPART_FLOORPLAN_KEY := $(call reduced_key,$(RPART_NETLIST_KEY) $(REDUCED_PART_DIE) $(REDUCED_PART_CORE),$(PART_FLOORPLAN_FILES))
 RPART_PLACE_KEY     := $(call reduced_key,$(RPART_FLOORPLAN_KEY),$(PART_PLACE_FILES))
-RPART_CTS_KEY       := $(call reduced_key,$(RPART_PLACE_KEY) $(REDUCED_CORES) $(PART_FINAL_KEY),$(PART_CTS_FILES) \
+RPART_CTS_KEY       := $(call reduced_key,$(RPART_PLACE_KEY) $(RPART_LAYOUT_CORES) $(PART_FINAL_KEY),$(PART_CTS_FILES) \
   $(RPART_PATCH) $(RPART_SCAN_ORDER_SCRIPT))
 RPART_ROUTE_KEY     := $(call reduced_key,$(RPART_CTS_KEY),$(PART_ROUTE_FILES))
 RPART_FINAL_KEY     := $(call reduced_key,$(RPART_ROUTE_KEY),$(PART_FINAL_FILES))
@@ -102,24 +106,24 @@ $(RPART_CTS_DIR)/cts.done: $(RPART_PLACE_DIR)/detail_place.done | $(RPART_SCAN_O
 	rm -rf $(RPART_CTS_DIR)
 	$(call part_copy,$(RPART_PLACE_DIR),$(RPART_CTS_DIR),3_place.odb 3_place.sdc)
 	$(call part_run,$(RPART_CTS_DIR),do-cts PART_HOOKS=$(RPART_HOOKS) \
-	  PART_SCAN_ORDER=$(RPART_SCAN_ORDER),$(PART_LAYOUT),$(REDUCED_CORES))
+	  PART_SCAN_ORDER=$(RPART_SCAN_ORDER),$(PART_LAYOUT),$(RPART_LAYOUT_CORES))
 	touch $@
 
 $(RPART_ROUTE_DIR)/global_route.done: $(RPART_CTS_DIR)/cts.done
 	rm -rf $(RPART_ROUTE_DIR)
 	$(call part_copy,$(RPART_CTS_DIR),$(RPART_ROUTE_DIR),4_cts.odb 4_cts.sdc)
-	$(call part_run,$(RPART_ROUTE_DIR),do-5_1_grt,$(PART_LAYOUT),$(REDUCED_CORES))
+	$(call part_run,$(RPART_ROUTE_DIR),do-5_1_grt,$(PART_LAYOUT),$(RPART_LAYOUT_CORES))
 	touch $@
 
 $(RPART_ROUTE_DIR)/route.done: $(RPART_ROUTE_DIR)/global_route.done
-	$(call part_run,$(RPART_ROUTE_DIR),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(PART_LAYOUT),$(REDUCED_CORES))
+	$(call part_run,$(RPART_ROUTE_DIR),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(PART_LAYOUT),$(RPART_LAYOUT_CORES))
 	touch $@
 
 $(RPART_FINAL_DIR)/final.done: $(RPART_ROUTE_DIR)/route.done
 	rm -rf $(RPART_FINAL_DIR)
 	$(call part_copy,$(RPART_ROUTE_DIR),$(RPART_FINAL_DIR),5_route.odb 5_route.sdc)
 	$(call part_run,$(RPART_FINAL_DIR),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds \
-	  PRE_FINAL_REPORT_TCL=$(PART_ROOT)/flow/alp_part/pre_final.tcl,$(PART_LAYOUT),$(REDUCED_CORES))
+	  PRE_FINAL_REPORT_TCL=$(PART_ROOT)/flow/alp_part/pre_final.tcl,$(PART_LAYOUT),$(RPART_LAYOUT_CORES))
 	touch $@
 
 # Stable names under reduced/alp_part, as the base keeps them under alp_part
