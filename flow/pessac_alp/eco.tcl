@@ -192,13 +192,7 @@ utl::info FLW 964 "$moved_clocks registers moved from upper tree nets to leaves"
 
 # Nets that the repair changes have no extracted parasitics and are
 # estimated from placement, the others keep theirs.
-# The test inputs' case analysis is lifted for the design repair, as in the
-# global route stage, so that their nets' slew counts, and set again to the
-# flow's function mode for the timing repair.
-set test_ports [get_ports {scan_mode scan_en}]
-unset_case_analysis $test_ports
 repair_design -slew_margin 15 -cap_margin 10 -verbose
-set_case_analysis 0 $test_ports
 
 # A port wire across a partition row is kept whole and don't-touch
 # (ports.tcl), since no cell can stand on the row, so the resizer leaves it:
