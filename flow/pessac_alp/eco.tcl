@@ -3,6 +3,9 @@
 # Post-route repair of the top on extracted parasitics
 # ============================================================================
 
+# Each line reaches the log at once, so a crash shows where it happened
+fconfigure stdout -buffering line
+
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 
@@ -289,13 +292,15 @@ proc vt::path_insts {path_ends} {
   set block [ord::get_db_block]
   foreach path_end $path_ends {
     foreach point [get_property $path_end points] {
-      set pin [get_property $point pin]
-      if {[get_property $pin direction] ne "output"} continue
-      if {[get_property $pin is_clock]} continue
-      set name [get_full_name [get_cells -of_objects $pin]]
-      set inst [$block findInst $name]
-      if {$inst eq "NULL"} continue
-      dict set found $name $inst
+      # Direction and clock are read from the database: the timer's pin
+      # properties crashed this session on the rebuilt top (signal 11 in
+      # sta::Properties::getProperty, eco-98ca462f038b)
+      set iterm [$block findITerm [get_full_name [get_property $point pin]]]
+      if {$iterm eq "NULL" || ![$iterm isOutputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+      set inst [$iterm getInst]
+      dict set found [$inst getName] $inst
     }
   }
   return [dict values $found]

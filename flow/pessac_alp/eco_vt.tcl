@@ -104,13 +104,16 @@ proc vt::path_insts {path_ends} {
   set block [ord::get_db_block]
   foreach path_end $path_ends {
     foreach point [get_property $path_end points] {
-      set pin [get_property $point pin]
-      if {[get_property $pin direction] ne "output"} continue
-      if {[get_property $pin is_clock]} continue
-      # The database escapes the brackets of bus indices in its names, so
-      # the instance is taken from the timer's object, not looked up by name
-      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-      if {$inst eq "NULL"} continue
+      # Direction and clock are read from the database: the timer's pin
+      # properties crashed the ECO stage's search on the rebuilt top
+      # (signal 11 in sta::Properties::getProperty). The database escapes
+      # the brackets of bus indices in its names, so the pin is taken from
+      # the timer's object, not looked up by name.
+      set iterm [sta::sta_to_db_pin [get_property $point pin]]
+      if {$iterm eq "" || $iterm eq "NULL" || ![$iterm isOutputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+      set inst [$iterm getInst]
       dict set found [$inst getName] $inst
     }
   }
