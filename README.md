@@ -66,7 +66,7 @@ the reduced top has been built to global route only.
 | Top cells | about 16,000 | 35,719 at placement, with port buffers and repeaters; 37,710 routed without fill and taps, 9,443 of them timing repair buffers | `place-4d9bd911aa26`; `final-6a4463c6851d` |
 | Constraints of both levels | the specification's budgets | `signoff run --early` passes (SIGNOFF PARTIAL, no failure) on both levels | `make ci` |
 | Static IR drop | 3% per rail, partition's share 1% | partition 0.29% VDD, 0.27% VSS; top: IR drop passes at sign-off against its 2% share (met) | partition sign-off of `final-08acdc7c3e7a`; sign-off of `final-6a4463c6851d` |
-| Reduced outline | passes sign-off | reduced partition rebuilt with the base's scan chain order: `final-f89072f91131` (setup +9.47 ps, TNS 0 in its final report, 53.1% utilization, 783 pins unchanged by `make part-pins-reduced`); its first sign-off read SIGNOFF FAIL on two items only, the stale pending row of its frozen logic (removed since) and the record's wire length; the verdict of the second run, with `--record`, was lost with its machine. The reduced top routes globally with overflow 0 and setup -12.3 ps on one endpoint, on the earlier reduced partition's views, not further (not met) | `final-f89072f91131` and its sign-offs (record: top closure, fifth round); scratch `route-a68afccf38f3` |
+| Reduced outline | passes sign-off | reduced partition: SIGNOFF PASS, 29 checks pass, among them the frozen logic, the reduced die area (13,467 um2), setup +11.1 ps, hold +5.9 ps, power 19.08 mW; 53.1% utilization and 783 pins unchanged against the base (`make part-reduced-final-check`, `make part-pins-reduced`) (met). The reduced top routes globally with overflow 0 and setup -12.3 ps on one endpoint, on the earlier reduced partition's views, not further (not met) | reduced partition `final-53b2c0612445` and its sign-off with `--record` (record: top closure, sixth round); scratch `route-a68afccf38f3` |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass, among them the base outline's die area, 14,452 um2, setup +21.0 ps, hold +7.5 ps, power 18.98 mW (met) | sign-off of `final-08acdc7c3e7a`, commit 679b928 (record: top closure, second round); the same layout rebuilt by `make part-final` on a new machine and signed off again at commit 09d66ea with the same verdict |
 | Top sign-off | SIGNOFF PASS | SIGNOFF OPEN in a full run: 28 checks pass, DRC, LVS, routing, clocks (the `wave_up` port skew closed) and slack among them (setup +11.8 ps, hold +5.0 ps, power 168.65 mW); electrical is open on the pending slew row alone, 91 pins over 0.32 ns at the slow corner (not met) | full sign-off of `final-f45b5c5db433` with `--record`, commit f0745fe (record: top closure, fourth round) |
 
@@ -131,12 +131,9 @@ The partition's core is 49.5% used in its routed layout
   minimum input budgets hold in flat timing with at least 27.0 ps of
   margin, and shift mode now meets flat at both corners with every
   register timed, the clock gates' test enables held at 0 in its sessions.
-- The reduced partition was rebuilt with the base's scan chain order
-  (`final-f89072f91131`, record: top closure, fifth round), and it is not
-  counted as signed off: its second sign-off's verdict was lost with the
-  machine that ran it. The reduced top has been rebuilt to global route on
-  the earlier reduced partition's views with overflow 0 and setup -12.3 ps
-  on `u_part3/scan_in[0]` alone, not further. No hand-off folder of the
+- The reduced top has been rebuilt to global route on an earlier reduced
+  partition's views with overflow 0 and setup -12.3 ps on
+  `u_part3/scan_in[0]` alone, not further. No hand-off folder of the
   reduced outline exists yet, and no release has been made.
 - The top's wires bring transitions far over the cells' 320 ps limit to
   the partitions' input pins: a probe of `final-f45b5c5db433` read 160 of
