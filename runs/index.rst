@@ -92,4 +92,6 @@ and the scratch runs of the closure round, which are read before it.
    pessac_alp ECO, slew 2    ECO           \-      \-          \-     \-        \-   \-          top closure, fifth round
    alp_part reduced, rd 5    final         +9.5    0           \-     \-        0    \-          top closure, fifth round
    alp_part red. sign-off 2  sign-off      +11.1   \-          +5.9   \-        \-   5,446.8     top closure, fifth round
+   alp_part reduced, 7 thr   final         +9.5    0           +5.9   \-        0    \-          top closure, sixth round
+   alp_part red. sign-off 3  sign-off      +11.1   \-          +5.9   \-        0    5,446.8     top closure, sixth round
    ========================  ============  ======  ==========  =====  ========  ===  ==========  ====================================
