@@ -59,6 +59,7 @@ global_route -start_incremental
 # ============================================================================
 
 set ::changed [dict create]
+set ::placed_cells {}
 proc mark {net} {
   if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} return
   dict set ::changed [$net getName] 1
@@ -110,6 +111,7 @@ foreach inst [$search getInsts] {
     foreach iterm [$target getITerms] {
       mark [$iterm getNet]
     }
+    lappend ::placed_cells $target
   }
 }
 
@@ -182,6 +184,48 @@ utl::info FLW 968 "ECO edits: $cells_added cells and $nets_added nets added, $ce
 # Wires of changed nets
 # ============================================================================
 
+# A cell placed or moved beside a routed pin can leave that pin without an
+# access point, and the detailed router then stops with DRT-1231 on a net
+# that the edits did not touch (eco-0ed8edcb86fd, on a scan enable pin). The
+# signal nets of every cell within 1.08 um of a placed or moved cell are
+# routed again too.
+set near [dbu 1.08]
+set bin [dbu 5.4]
+set bins [dict create]
+foreach other [$block getInsts] {
+  if {[$other isBlock]} continue
+  set obox [$other getBBox]
+  dict lappend bins [expr {[$obox yMin] / $bin}] [list [$obox xMin] [$obox yMin] [$obox xMax] [$obox yMax] $other]
+}
+set neighbour_nets 0
+foreach cell $::placed_cells {
+  set box [$cell getBBox]
+  set x0 [expr {[$box xMin] - $near}]
+  set y0 [expr {[$box yMin] - $near}]
+  set x1 [expr {[$box xMax] + $near}]
+  set y1 [expr {[$box yMax] + $near}]
+  set neighbours {}
+  for {set row [expr {$y0 / $bin - 1}]} {$row <= $y1 / $bin} {incr row} {
+    if {![dict exists $bins $row]} continue
+    foreach entry [dict get $bins $row] {
+      lassign $entry ox0 oy0 ox1 oy1 other
+      if {$ox0 > $x1 || $ox1 < $x0 || $oy0 > $y1 || $oy1 < $y0 || $other eq $cell} continue
+      lappend neighbours $other
+    }
+  }
+  foreach other $neighbours {
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      if {![dict exists $::changed [$net getName]]} {
+        incr neighbour_nets
+      }
+      mark $net
+    }
+  }
+}
+utl::info FLW 981 "$neighbour_nets nets of neighbours of [llength $::placed_cells] placed or moved cells routed again"
+
 set removed_wires 0
 foreach name [dict keys $::changed] {
   set net [$block findNet $name]
@@ -208,7 +252,35 @@ foreach property $default_vias {
 # ============================================================================
 
 source [file join [file dirname [info script]] detail_route.tcl]
-detailed_route -output_drc $reports/5_5_eco_drc.rpt -output_maze $results/eco_maze.log -verbose 1
+
+# Should a pin still have no access point, its net loses its wires and the
+# route runs again, at most four times. The pin is read from the router's
+# message in this session's log.
+set log_file [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $reports/5_5_eco_drc.rpt -output_maze $results/eco_maze.log \
+                 -verbose 1} message]} break
+  flush stdout
+  after 2000
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read [set file [open $log_file]]]]
+  close $file
+  if {![string match *DRT-1231* $message] || ![llength $pins] || $attempt >= 4} {
+    error $message
+  }
+  set name [string map {\\ {}} [lindex $pins end]]
+  set iterm [$block findITerm [lindex $pins end]]
+  if {$iterm eq "NULL"} {
+    set iterm [$block findITerm $name]
+  }
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "DRT-1231 on [lindex $pins end], which the database does not hold"
+  }
+  set net [$iterm getNet]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  utl::warn FLW 982 "Attempt $attempt: [lindex $pins end] had no access point, [$net getName] routed again"
+}
 
 if {[check_antennas]} {
   repair_antennas
