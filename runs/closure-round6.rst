@@ -88,30 +88,61 @@ put 263 buffers on 152 nets, and the timing repair then left:
 3. ECO stage
 ============
 
-The first ECO run (``eco-2537a89b63f6``, commit 603712e) lifted the test
-inputs' case analysis around ``repair_design`` and set it again for the
-timing repair. Its search read, before the crash:
+Each ECO run starts from the routed database ``route-b1c045a2a292``, whose
+extraction the search session read as:
 
 .. code-block:: none
 
-   [INFO FLW-0980] 46 row crossing drivers upsized
-   ECO sized: setup 6.4 ps, 0 endpoints, TNS 0.0 ps
-   ECO sized: hold 10.0 ps, 0 endpoints
-   ECO sized: 3 slew, 0 capacitance violations
-   ECO sized: 64 register clock pins over 68 ps of slew
-   [INFO FLW-0961] 13 clock drivers of slow leaves one flavour faster
-   Signal 11 received
-    2# sta::Properties::getProperty(sta::Pin const*, ...)
+   ECO start: setup -61.7 ps, 4 endpoints, TNS -112.2 ps
+   ECO start: hold -10.6 ps, 18 endpoints
+   ECO start: 47 slew, 0 capacitance violations
+   ECO start: 64 register clock pins over 68 ps of slew
 
-The 46 crossings' worst loads all read 320.0 ps, the limit itself, at the
-port repeaters. The session crashed in the first flavour pass, whose path
-search reads pin properties; the cause was not traced. Two runs followed
-side by side from the same routed database:
+- ``eco-2537a89b63f6`` (commit 603712e): the test inputs' case analysis
+  lifted around ``repair_design`` and set again after it. The search sized
+  46 row crossing drivers (their worst loads all read 320.0 ps, the limit
+  itself, at the port repeaters), and read after its repair:
 
-- ``eco-9e1774ca1048`` (commit 2886b4a): the crossing drivers'
-  sizing stays, and the case analysis stays in place in the search session;
-- ``eco-870106f5d5a5``: the ECO script of commit 62ec6da, without either
-  change, in a scratch worktree.
+  .. code-block:: none
+
+     ECO sized: setup 6.4 ps, 0 endpoints, TNS 0.0 ps
+     ECO sized: hold 10.0 ps, 0 endpoints
+     ECO sized: 3 slew, 0 capacitance violations
+     [INFO FLW-0961] 13 clock drivers of slow leaves one flavour faster
+     Signal 11 received
+      2# sta::Properties::getProperty(sta::Pin const*, ...)
+
+- ``eco-9e1774ca1048`` (commit 2886b4a, case analysis kept) and
+  ``eco-870106f5d5a5`` (the ECO script of commit 62ec6da, in a scratch
+  worktree) crashed the same way; so the crash comes with the rebuilt
+  database, not with this round's changes. The second read 45 slew
+  violations after its repair, against 3 with the crossing drivers sized.
+- ``eco-98ca462f038b`` (log written line by line) and ``eco-d301c3560728``
+  (scratch, every net estimated from placement again before the flavour
+  passes) both crashed right after ``FLW-0961``, in the first setup pass,
+  whose path search read each path pin's direction and clock from the
+  timer's pin properties. Estimated parasitics did not avoid it.
+- ``eco-0ed8edcb86fd`` (commit a513fbe's ECO script): the pass reads a path
+  cell's direction and clock from the database, and the search ran
+  through (79 flavour swaps, 176 cells new, resized or moved). Its apply
+  session rerouted 352 nets and stopped in the detailed route's first
+  pass on a pin of a net that the edits did not touch:
+
+  .. code-block:: none
+
+     Completing 30% with 754 violations.
+     [ERROR DRT-1231] Pin u_packer/g_buffer\[0\].g_position\[1\].data\[48\]$_DFF_P_/SE does not have access point
+
+  That search looks a path pin up in the database by its name, which the
+  database holds with its bus brackets escaped, so cells with a bus index
+  in their name were not found and not swapped. The trim stage's copy of
+  the pass (``eco_vt.tcl``) takes the pin from the timer's object instead
+  (commit a513fbe); the ECO search's copy was left as run, and is listed
+  as a weakness.
+- ``eco-eb721dabdee5`` (commit 0ab341c): the apply session also reroutes
+  the signal nets of every cell within 1.08 um of a placed or moved cell,
+  and on DRT-1231 removes the named pin's net's wires and routes again, at
+  most four times.
 
 4. Reduced partition
 ====================
