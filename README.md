@@ -40,9 +40,20 @@ flow of commit b395fbc, the ECO stage `eco-a94d763acfcd`, flow of commit
 d1a911e, and the trim stage `trim-f0f7e9f5f45f`, flow of commit e80454b),
 and its sign-off run on commit f0745fe, in the record of the fourth closure
 round. Figures named with `final-6a4463c6851d` are from the third round's
-layout. The reduced outline's figures are from the reduced partition
-`final-61e5e9ae61be` and its sign-off, in the record of the third round;
-the reduced top has been built to global route only.
+layout. The reduced partition's figures are from its layout
+`final-53b2c0612445` and its sign-off, in the record of the sixth closure
+round; the reduced top has been built to global route only.
+
+Since the sixth round the flow builds a different top: the partition's
+views carry the cells' 320 ps transition limit on their input pins, and
+the global route and ECO stages repair the test inputs' nets. `make
+top-final` now rebuilds the top through `route-b1c045a2a292` (overflow 0,
+setup -2.0 ps and hold +9.2 ps after the global route's repair, every row
+crossing straight on M7, detailed route to 0 violations), and its ECO stage
+had not completed a run when this was written (record: top closure, sixth
+round). The top's figures in the table are therefore those of the earlier
+flow's layout `final-f45b5c5db433`, which the present flow does not
+rebuild.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -116,6 +127,16 @@ The partition's core is 49.5% used in its routed layout
   on M2 and M4. Its third run, with the routed guides read in and a
   resistance-aware layer assignment, did not finish, and the pass is not
   in the flow.
+- On the top rebuilt in the sixth round, the ECO search crashed in the
+  timer (signal 11 in `sta::Properties::getProperty` on a path pin) in five
+  runs, the earlier ECO script among them; its flavour passes now read a
+  path cell's direction and clock from the database. The ECO search's copy
+  of that lookup finds a pin by its name, which the database holds with
+  bus brackets escaped, so it skips cells with a bus index in their name
+  (the trim stage's copy takes the timer's object and does not). Its next
+  run stopped on DRT-1231, a scan enable pin left without an access point
+  beside the edits, and the apply session now reroutes the nets of the
+  edited cells' neighbours (record: top closure, sixth round, section 3).
 - The ECO stage and the trim stage after it look up cells of a timing path
   through the timer. Until the fourth round the flavour passes looked them
   up by name and skipped every cell with a bus index in its name, so the
