@@ -184,3 +184,46 @@ session per corner, with the transition limit on their 513 input pins.
 
 The figures it wrote equal those of the fifth round's second run, so
 runs/signoff.csv is unchanged, and the reduced partition is signed off.
+
+5. Where the top stands
+=======================
+
+``eco-eb721dabdee5`` (commit 0ab341c) searched as ``eco-0ed8edcb86fd`` did
+(79 flavour swaps, 176 cells new, resized or moved), and its apply session
+read:
+
+.. code-block:: none
+
+   [INFO FLW-0968] ECO edits: 126 cells and 126 nets added, 0 cells and 0 nets removed, 120 masters changed,
+                   169 cells placed or moved, 440 pins reconnected
+   [INFO FLW-0981] 5237 nets of neighbours of 176 placed or moved cells routed again
+   [INFO FLW-0974] 5589 nets changed, 5463 wires removed
+       Completing 80% with 14556 violations.
+   [ERROR DRT-1231] Pin u_packer/g_buffer\[0\].g_position\[0\].data\[47\]$_DFF_P_/SE does not have access point
+   [WARNING FLW-0982] Attempt 1: u_packer/g_buffer\[0\].g_position\[0\].data\[47\]$_DFF_P_/SE had no access point,
+                      net10329 routed again
+
+The neighbours' reroute made the first pass far heavier (14,556 violations
+at 80% against 754 at 30% without it) and did not prevent the stop. Both
+stops are on a scan enable pin of a flop of ``u_packer/g_buffer[0]``, so the
+cause looks to lie in those flops' pin access beside the ECO's new cells
+rather than in the wires, which this reasoning has not yet checked against
+the layout. The run's second attempt was still in its pin access step when
+the round landed, and it ended with the session.
+
+Not done in this round: a top final stage on the present flow, its
+sign-off, flat timing on it, and the reduced top. The top's recorded
+figures stay those of ``final-f45b5c5db433`` (fourth round).
+
+Next steps read from this round:
+
+- Find what stands beside the two ``u_packer/g_buffer[0]`` flops in the
+  ECO's search database, and keep the ECO's new and moved cells off the
+  sites next to existing pins (placement padding for them in the ECO's
+  legalization), checked by the router's pin access before the detailed
+  route starts; take the neighbours' reroute out again if it is not needed.
+- Look the ECO search's path cells up through the timer's object, as the
+  trim stage now does.
+- Then the top's final stage, its full sign-off, flat timing with the
+  partition input transitions, and the reduced top on the signed-off
+  reduced partition's views.
