@@ -94,4 +94,9 @@ and the scratch runs of the closure round, which are read before it.
    alp_part red. sign-off 2  sign-off      +11.1   \-          +5.9   \-        \-   5,446.8     top closure, fifth round
    alp_part reduced, 7 thr   final         +9.5    0           +5.9   \-        0    \-          top closure, sixth round
    alp_part red. sign-off 3  sign-off      +11.1   \-          +5.9   \-        0    5,446.8     top closure, sixth round
+   pessac_alp place, rd 6    placement     +5.1    0           +13.6  \-        \-   122,013     top closure, sixth round
+   pessac_alp tree, rd 6     clock tree    -16.1   -25.9       +10.0  \-        \-   \-          top closure, sixth round
+   pessac_alp GR, rd 6       global route  -2.0    -2.0        +9.2   0         \-   \-          top closure, sixth round
+   pessac_alp routed, rd 6   detail route  \-      \-          \-     \-        0    \-          top closure, sixth round
+   pessac_alp ECO, rd 6      ECO           \-      \-          \-     \-        \-   \-          top closure, sixth round
    ========================  ============  ======  ==========  =====  ========  ===  ==========  ====================================
