@@ -208,8 +208,8 @@ at 80% against 754 at 30% without it) and did not prevent the stop. Both
 stops are on a scan enable pin of a flop of ``u_packer/g_buffer[0]``, so the
 cause looks to lie in those flops' pin access beside the ECO's new cells
 rather than in the wires, which this reasoning has not yet checked against
-the layout. The run's second attempt was still in its pin access step when
-the round landed, and it ended with the session.
+the layout. The run's second attempt was in its first pass (60% with
+24,994 violations) when the round landed, and it ended with the session.
 
 Not done in this round: a top final stage on the present flow, its
 sign-off, flat timing on it, and the reduced top. The top's recorded
