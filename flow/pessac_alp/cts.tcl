@@ -169,6 +169,138 @@ utl::info FLW 930 "Column trees on [llength $tree_nets] nets."
 # then spent an hour dropping those rules one net at a time.
 clock_tree_synthesis -clk_nets [join $tree_nets " "] -buf_list $trunk_cell -root_buf $trunk_cell \
   -sink_clustering_enable -repair_clock_nets -apply_ndr none
+
+# ============================================================================
+# Leaf nets
+# ============================================================================
+
+# The builder leaves each leaf buffer at its point of the H-tree, and on a
+# small gated net that point can lie far from the sinks. In
+# final-00f39008557f the leaf of core_clk_gates1 that drove seven clock gates
+# stood 29 um from their centre and 45 um from the farthest, and its gates'
+# clock pins read up to 147 ps of slew at the typical corner, against 60; the
+# position clocks of the packer's third position, whose registers lie up to
+# 50 um apart, read up to 113 ps at their registers. Each leaf buffer now
+# moves to the centre of its sinks, with the builder's dummy loads, and a
+# leaf whose sinks lie more than leaf_reach from that centre is split in
+# two along its longer side: the second half gets a copy of the buffer on
+# the same input net, so that every sink keeps its depth in the tree.
+set leaf_reach 22.0
+
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+# {x y reach} of a list of clock pins, in database units
+proc sink_spread {iterms} {
+  set sx 0.0
+  set sy 0.0
+  foreach iterm $iterms {
+    lassign [inst_centre [$iterm getInst]] x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+  }
+  set cx [expr {$sx / [llength $iterms]}]
+  set cy [expr {$sy / [llength $iterms]}]
+  set reach 0.0
+  foreach iterm $iterms {
+    lassign [inst_centre [$iterm getInst]] x y
+    set reach [expr {max($reach, abs($x - $cx) + abs($y - $cy))}]
+  }
+  return [list $cx $cy $reach]
+}
+
+# Halves along the longer side until each half's sinks lie within the reach
+proc sink_groups {iterms reach} {
+  lassign [sink_spread $iterms] cx cy spread
+  if {[llength $iterms] < 2 || $spread <= [um $reach]} {
+    return [list $iterms]
+  }
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [inst_centre [$iterm getInst]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= \
+                  ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
+  set keyed {}
+  foreach iterm $iterms {
+    lappend keyed [list [lindex [inst_centre [$iterm getInst]] $axis] [[$iterm getInst] getName] $iterm]
+  }
+  set keyed [lsort -real -index 0 [lsort -index 1 $keyed]]
+  set half [expr {[llength $keyed] / 2}]
+  set first [lmap entry [lrange $keyed 0 [expr {$half - 1}]] { lindex $entry 2 }]
+  set second [lmap entry [lrange $keyed $half end] { lindex $entry 2 }]
+  return [concat [sink_groups $first $reach] [sink_groups $second $reach]]
+}
+
+proc place_at {inst x y} {
+  set master [$inst getMaster]
+  $inst setLocation [expr {int($x - [$master getWidth] / 2.0)}] [expr {int($y - [$master getHeight] / 2.0)}]
+  $inst setPlacementStatus PLACED
+}
+
+set leaf_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set dummies {}
+  set sinks {}
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+    } elseif {[string match clkload* [$inst getName]]} {
+      lappend dummies $inst
+    } elseif {[[$inst getMaster] isBlock] || [regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+      set leaf 0
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  if {$driver eq "" || !$leaf || ![llength $sinks] || ![string match clkbuf_* [$driver getName]]} continue
+  lappend leaf_nets [list $net $driver $dummies $sinks]
+}
+
+set moved 0
+set copies 0
+foreach entry $leaf_nets {
+  lassign $entry net driver dummies sinks
+  set groups [sink_groups $sinks $leaf_reach]
+  lassign [sink_spread [lindex $groups 0]] cx cy
+  lassign [inst_centre $driver] dx dy
+  if {abs($cx - $dx) + abs($cy - $dy) > [um 2.0]} {
+    place_at $driver $cx $cy
+    foreach dummy $dummies {
+      place_at $dummy $cx $cy
+    }
+    incr moved
+  }
+  set input_net [[$driver findITerm A] getNet]
+  set index 0
+  foreach group [lrange $groups 1 end] {
+    incr index
+    set name [$driver getName]_split$index
+    set copy [odb::dbInst_create $block [$driver getMaster] $name]
+    set output [odb::dbNet_create $block ${name}_clk]
+    $output setSigType CLOCK
+    [$copy findITerm A] connect $input_net
+    [$copy findITerm Y] connect $output
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    lassign [sink_spread $group] gx gy
+    place_at $copy $gx $gy
+    incr copies
+  }
+}
+utl::info FLW 935 "Leaf nets: $moved leaf buffers moved to their sinks' centre, $copies copies for sinks beyond $leaf_reach um"
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 sta::worst_slack_cmd max
@@ -320,6 +452,70 @@ foreach branch {regs gates deep} {
     }
   }
 }
+
+# ============================================================================
+# Port registers ahead of the mean
+# ============================================================================
+
+# The port budgets count from the mean arrival of the top's registers, and a
+# port register may stand 5% of the period from it. In final-00f39008557f
+# u_regs/u_core/idle_timeout[3] was clocked 62.4 ps ahead of the mean at the
+# slow corner, against 58.8. A port register more than port_reach ahead of
+# the mean here gets one delay buffer ahead of its clock pin, two beyond
+# port_reach2. Ports under case analysis in the function mode (the test
+# inputs) and the clocks make no port registers.
+set port_reach 38.0
+set port_reach2 62.0
+set port_cells [dict create]
+set free_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {![string match scan_* [get_full_name $port]]} {
+    lappend free_inputs $port
+  }
+}
+foreach cell [get_fanout -from $free_inputs -flat -endpoints_only -only_cells] {
+  dict set port_cells [get_full_name $cell] 1
+}
+foreach cell [get_fanin -to [all_outputs] -flat -startpoints_only -only_cells] {
+  dict set port_cells [get_full_name $cell] 1
+}
+estimate_parasitics -placement
+set mean [mean_clock_arrival core_clk slow]
+set early {}
+dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
+  set cell [get_full_name [$pin instance]]
+  if {![dict exists $port_cells $cell]} continue
+  set gap [expr {$mean - [sta::time_sta_ui [dict get $corners slow]]}]
+  if {$gap > $port_reach} {
+    lappend early [list $gap $cell [sta::sta_to_db_inst [$pin instance]] [get_name [$pin port]]]
+  }
+}
+set skew_index 0
+foreach entry [lsort -real -decreasing -index 0 [lsort -index 1 $early]] {
+  lassign $entry gap name inst port
+  set count [expr {$gap > $port_reach2 ? 2 : 1}]
+  for {set step 0} {$step < $count} {incr step} {
+    set iterm [$inst findITerm $port]
+    set input_net [$iterm getNet]
+    set buffer_name core_clk_skew$skew_index
+    incr skew_index
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] $buffer_name]
+    lassign [$inst getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${buffer_name}_clk]
+    $output setSigType CLOCK
+    $iterm disconnect
+    [$buffer findITerm A] connect $input_net
+    [$buffer findITerm Y] connect $output
+    $iterm connect $output
+  }
+  utl::info FLW 936 [format "%s: %.1f ps ahead of the mean (slow), %d delay buffers" $name $gap $count]
+}
+estimate_parasitics -placement
+utl::info FLW 937 [format "%d port registers more than %.0f ps ahead of the mean %.1f ps (slow)" \
+  [llength $early] $port_reach $mean]
+
 report_clock_skew
 
 # ============================================================================

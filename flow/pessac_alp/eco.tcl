@@ -200,6 +200,72 @@ foreach net [$block getNets] {
 utl::info FLW 964 "$moved_clocks registers moved from upper tree nets to leaves"
 
 # ============================================================================
+# Port registers ahead of the mean
+# ============================================================================
+
+# A port register may stand 5% of the period (58.8 ps) from the mean clock
+# arrival of the top's registers. In final-00f39008557f
+# u_regs/u_core/idle_timeout[3] stood 62.4 ps ahead of it at the slow corner,
+# where the clock tree stage's placement estimate had put it 25.7 ps ahead.
+# On the routed parasitics here, a port register more than port_reach ahead
+# of the mean gets a delay buffer ahead of its clock pin, two beyond
+# port_reach2. The port registers are those in the fan-out of an input or the
+# fan-in of an output, the test inputs and clocks left out (737 registers on
+# the clock tree stage's database, where sign-off counts 735).
+source /opt/signoff/sdc.tcl
+set port_reach 45.0
+set port_reach2 70.0
+set free_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {![string match scan_* [get_full_name $port]]} {
+    lappend free_inputs $port
+  }
+}
+set port_cells [dict create]
+foreach cell [get_fanout -from $free_inputs -flat -endpoints_only -only_cells] {
+  dict set port_cells [get_full_name $cell] 1
+}
+foreach cell [get_fanin -to [all_outputs] -flat -startpoints_only -only_cells] {
+  dict set port_cells [get_full_name $cell] 1
+}
+set mean [mean_clock_arrival core_clk slow]
+set early {}
+set port_registers 0
+dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
+  set cell [get_full_name [$pin instance]]
+  if {![dict exists $port_cells $cell]} continue
+  incr port_registers
+  set gap [expr {$mean - [sta::time_sta_ui [dict get $corners slow]]}]
+  if {$gap > $port_reach} {
+    lappend early [list $gap $cell [sta::sta_to_db_inst [$pin instance]] [get_name [$pin port]]]
+  }
+}
+set skew_index 0
+foreach entry [lsort -real -decreasing -index 0 [lsort -index 1 $early]] {
+  lassign $entry gap name inst port
+  set count [expr {$gap > $port_reach2 ? 2 : 1}]
+  for {set step 0} {$step < $count} {incr step} {
+    set iterm [$inst findITerm $port]
+    set input_net [$iterm getNet]
+    set buffer_name eco_clk_skew$skew_index
+    incr skew_index
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $buffer_name]
+    lassign [$inst getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${buffer_name}_clk]
+    $output setSigType CLOCK
+    $iterm disconnect
+    [$buffer findITerm A] connect $input_net
+    [$buffer findITerm Y] connect $output
+    $iterm connect $output
+  }
+  utl::info FLW 966 [format "%s: %.1f ps ahead of the mean (slow), %d delay buffers" $name $gap $count]
+}
+utl::info FLW 967 [format "%d of %d port registers more than %.0f ps ahead of the mean %.1f ps (slow)" \
+  [llength $early] $port_registers $port_reach $mean]
+
+# ============================================================================
 # Slew, setup and hold by new and resized cells
 # ============================================================================
 
@@ -211,9 +277,14 @@ repair_design -slew_margin 15 -cap_margin 10 -verbose
 # (ports.tcl), since no cell can stand on the row, so the resizer leaves it:
 # the fourth round's sign-off read 0.32 to 0.38 ns at the port repeaters and
 # output buffers at its far end. A crossing whose worst load reads over
-# 260 ps gets the largest buffer of its driver's flavour. The limit was
-# 290 ps, and after the apply session's full route seven crossings with
-# BUFx8 drivers read 321 to 323 ps at sign-off (final-00f39008557f).
+# 200 ps gets the largest buffer of its driver's flavour. The limit was
+# 290 ps, then 260 ps, and after the apply session's full route seven
+# crossings with BUFx8 drivers read 321 to 323 ps at sign-off
+# (final-00f39008557f): the full route put neighbouring crossings on
+# adjacent M7 tracks, which took net2251 from 23.5 to 53.2 fF, so a
+# crossing's slew here can rise by half after the apply session. On that
+# layout's sign-off extraction, BUFx16f in place of BUFx8 took output875/A
+# from 323.4 to 303.3 ps.
 set crossing_driver BUFx16f_ASAP7_75t
 set crossings_upsized 0
 foreach net [$block getNets] {
@@ -229,7 +300,7 @@ foreach net [$block getNets] {
       set worst [get_property $pin slew_max]
     }
   }
-  if {$driver eq "" || $worst <= 260.0} continue
+  if {$driver eq "" || $worst <= 200.0} continue
   if {![regexp {^BUFx[0-9a-z]+_ASAP7_75t_(SL|R|L)$} [[$driver getMaster] getName] -> flavour]} {
     utl::warn FLW 978 "[$net getName]: driver [$driver getName] is no buffer, left at [format %.1f $worst] ps"
     continue
