@@ -200,6 +200,157 @@ foreach net [$block getNets] {
 utl::info FLW 964 "$moved_clocks registers moved from upper tree nets to leaves"
 
 # ============================================================================
+# Column branches against the partitions on routed parasitics
+# ============================================================================
+
+# The clock tree stage delays each column's register branches to the mean
+# clock arrival of that column's partitions' registers (the pin's arrival
+# plus the view's mean from the pin), on placement estimates. Routed, the
+# branches came out later: on the sign-off parasitics of final-00f39008557f
+# at the slow corner, gates1 (2,937 registers) stood 36 ps after its
+# partitions, deep2 28, gates2 25, regs1 21 and regs2 15 ps, and the top's
+# mean, from which every port budget counts, 43 ps after the partitions'
+# mean. wave_ready's budget to u_part7/slice_ready lost that much. Here each
+# branch is measured again on the extracted parasitics and its delay chain
+# is shortened, or lengthened, by one buffer at a time while it stands more
+# than half a buffer (branch_tolerance) from its partitions.
+source /opt/signoff/sdc.tcl
+set branch_tolerance 11.0
+
+proc view_arrival_slow {} {
+  set file [open $::env(TOP_PART_VIEWS)/alp_part_slow.arrival]
+  set value [string trim [read $file]]
+  close $file
+  if {![string is double -strict $value]} {
+    error "no mean clock arrival in alp_part_slow.arrival"
+  }
+  return $value
+}
+
+proc slow_arrival {pin} {
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $times core_clk slow]} {
+    error "no slow core_clk arrival at [get_full_name $pin]"
+  }
+  return [sta::time_sta_ui [dict get $times core_clk slow]]
+}
+
+# The column branch buffer that a register's clock comes through
+proc eco_branch_of {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
+    }
+    if {$driver eq ""} { return "" }
+    if {[regexp {^core_clk_(regs|gates|deep)(\d)$} [$driver getName] -> branch column]} {
+      return "$branch$column"
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} { set input [$driver findITerm CLK] }
+    if {$input eq "NULL"} { return "" }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# {branch mean} of the registers on each branch, slow corner
+proc branch_means {} {
+  sta::worst_slack_cmd max
+  set sums [dict create]
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set key [eco_branch_of [$inst findITerm [get_name [$pin port]]]]
+    if {$key eq ""} continue
+    dict lappend sums $key [sta::time_sta_ui [dict get $corners slow]]
+  }
+  return [dict map {key values} $sums { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }]
+}
+
+proc column_target {column} {
+  set total 0.0
+  foreach part [list $column [expr {$column + 4}]] {
+    set total [expr {$total + [slow_arrival [get_pins u_part$part/core_clk]]}]
+  }
+  return [expr {$total / 2.0 + [view_arrival_slow]}]
+}
+
+# The delay buffers ahead of a branch buffer, nearest the branch first
+proc delay_chain {branch column} {
+  set chain {}
+  set inst [[ord::get_db_block] findInst core_clk_$branch$column]
+  while {1} {
+    set net [[$inst findITerm A] getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match core_clk_*_delay* [$driver getName]]} break
+    lappend chain $driver
+    set inst $driver
+  }
+  return $chain
+}
+
+proc remove_delay {delay} {
+  set block [ord::get_db_block]
+  set input_net [[$delay findITerm A] getNet]
+  set output_net [[$delay findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$output_net getITerms] {
+    if {![$iterm isOutputSignal]} { lappend loads $iterm }
+  }
+  odb::dbInst_destroy $delay
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input_net
+  }
+  odb::dbNet_destroy $output_net
+}
+
+proc add_eco_delay {branch column index} {
+  set block [ord::get_db_block]
+  set branch_inst [$block findInst core_clk_$branch$column]
+  set input_net [[$branch_inst findITerm A] getNet]
+  set name core_clk_${branch}_ecodelay${column}_$index
+  lassign [$branch_inst getLocation] x y
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
+  $inst setLocation [expr {$x - [dbu 0.5] * ($index + 1)}] [expr {$y + [dbu 0.27]}]
+  $inst setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${name}_clk]
+  $output setSigType CLOCK
+  [$branch_inst findITerm A] disconnect
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm Y] connect $output
+  [$branch_inst findITerm A] connect $output
+}
+
+set means [branch_means]
+dict for {key mean} $means {
+  regexp {^(regs|gates|deep)(\d)$} $key -> branch column
+  set target [column_target $column]
+  set gap [expr {$mean - $target}]
+  set before $gap
+  set removed 0
+  set added 0
+  while {$gap > $branch_tolerance} {
+    set chain [delay_chain $branch $column]
+    if {![llength $chain]} break
+    remove_delay [lindex $chain 0]
+    incr removed
+    set gap [expr {[dict get [branch_means] $key] - [column_target $column]}]
+  }
+  while {$gap < -$branch_tolerance && $added < 4} {
+    add_eco_delay $branch $column $added
+    incr added
+    set gap [expr {[dict get [branch_means] $key] - [column_target $column]}]
+  }
+  utl::info FLW 984 [format "Branch %s: %.1f ps from its partitions' registers, %d delay buffers removed, %d added, now %.1f ps (slow)" \
+    $key $before $removed $added $gap]
+}
+
+# ============================================================================
 # Port registers ahead of the mean
 # ============================================================================
 
@@ -212,7 +363,6 @@ utl::info FLW 964 "$moved_clocks registers moved from upper tree nets to leaves"
 # port_reach2. The port registers are those in the fan-out of an input or the
 # fan-in of an output, the test inputs and clocks left out (737 registers on
 # the clock tree stage's database, where sign-off counts 735).
-source /opt/signoff/sdc.tcl
 set port_reach 45.0
 set port_reach2 70.0
 set free_inputs {}
@@ -260,9 +410,9 @@ foreach entry [lsort -real -decreasing -index 0 [lsort -index 1 $early]] {
     [$buffer findITerm Y] connect $output
     $iterm connect $output
   }
-  utl::info FLW 966 [format "%s: %.1f ps ahead of the mean (slow), %d delay buffers" $name $gap $count]
+  utl::info FLW 985 [format "%s: %.1f ps ahead of the mean (slow), %d delay buffers" $name $gap $count]
 }
-utl::info FLW 967 [format "%d of %d port registers more than %.0f ps ahead of the mean %.1f ps (slow)" \
+utl::info FLW 986 [format "%d of %d port registers more than %.0f ps ahead of the mean %.1f ps (slow)" \
   [llength $early] $port_registers $port_reach $mean]
 
 # ============================================================================
