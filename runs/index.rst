@@ -109,4 +109,14 @@ and the scratch runs of the closure round, which are read before it.
    pessac_alp red. GR 5      global route  -46.1   -140.1      -5.9   0         \-   \-          top closure, seventh round
    pessac_alp red. routed 5  detail route  \-      \-          \-     \-        0    \-          top closure, seventh round
    pessac_alp red. final 5   final         -55.2   -131.3      -9.6   \-        0    \-          top closure, seventh round
+   pessac_alp tree, rd 8     clock tree    -19.9   -33.9       +9.9   \-        \-   \-          top closure, eighth round
+   pessac_alp GR, rd 8       global route  -16.2   -16.2       -4.7   0         \-   \-          top closure, eighth round
+   pessac_alp routed, rd 8   detail route  \-      \-          \-     \-        0    \-          top closure, eighth round
+   pessac_alp ECO srch, rd 8 ECO           +30.6   0           +10.0  \-        \-   \-          top closure, eighth round
+   pessac_alp final, rd 8    final         +5.7    0           -5.2   \-        0    \-          top closure, eighth round
+   pessac_alp checks, rd 8   sign-off      +18.6   \-          -18.5  \-        \-   \-          top closure, eighth round
+   pessac_alp red. tree 6    clock tree    -20.9   -44.2       +9.9   \-        \-   \-          top closure, eighth round
+   pessac_alp red. GR 6      global route  +2.6    0           -6.2   0         \-   \-          top closure, eighth round
+   pessac_alp red. final 6   final         +5.5    0           -8.0   \-        0    \-          top closure, eighth round
+   pessac_alp red. checks 6  sign-off      +6.0    \-          -4.7   \-        \-   \-          top closure, eighth round
    ========================  ============  ======  ==========  =====  ========  ===  ==========  ====================================

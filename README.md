@@ -24,7 +24,7 @@ partitions, the south row mirrored, and the spine logic between them, with
 the crossbar multiplexers in two bands along the spine's centre line, the
 setup and allocation logic above them and the register block at the west
 end, drawn by `scripts/layout_picture.py`. The third is the routed top of
-run `final-00f39008557f` (327.6 x 488.2 um) with its partitions, drawn from
+run `final-b9c3fd89cf03` (327.6 x 488.2 um) with its partitions, drawn from
 its GDS by `make pictures`: the wave slices of both rows cross the south row on M7 side by
 side, the setup and quad inputs cross the north row in its middle, and the
 M7 straps stand every 10.8 um.
@@ -44,13 +44,19 @@ layout. The reduced partition's figures are from its layout
 `final-53b2c0612445` and its sign-off, in the record of the sixth closure
 round; the reduced top's are from the seventh round's record.
 
-Since the seventh round the ECO stage routes the whole top again after its
-edits, keeping the guides, because its incremental route stopped on
-DRT-1231. The committed ECO and trim scripts go further than the ones that
-built `final-00f39008557f` (commit 1e67de8: a 25 ps setup margin and
-crossing drivers upsized from 260 ps); with them `make top-final` builds
-a new ECO stage, which has not completed a run (record: top closure,
-seventh round, section 3).
+The eighth round (record: top closure, eighth round) rebuilt the top and
+the reduced top from their clock tree stages at commit 5fe0210: leaf
+buffers at their sinks' centre, the ECO's column branches balanced again on
+extracted parasitics, port registers ahead of the mean delayed, crossing
+drivers upsized from 200 ps. On the new top `final-b9c3fd89cf03`, an
+`--only` sign-off run of slack, clocks, electrical, levels and power gives
+setup +18.6 ps and clocks, levels and power passing, with hold -18.5 ps on
+20 `setup_data` endpoints and 33 slew pins open (not met). The reduced top
+`final-1fc59e7d3733` gives setup +6.0 ps, clocks and electrical passing,
+and hold -4.7 ps on 2 endpoints (not met). Neither has a full sign-off run,
+flat timing or netlist simulations yet; the rows below that name
+`final-00f39008557f` are the seventh round's and stand for that layout.
+The routed top picture above is of `final-b9c3fd89cf03`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
