@@ -334,12 +334,14 @@ even, and these exceptions.
 * A result whose magnitude, rounded as if the exponent range were unbounded,
   is below 2\ :sup:`-126` is returned as a zero of its sign.
 * ``mul`` gives a zero of the XOR of the signs when an operand is zero, also
-  when the other operand is an infinity. An infinity times a nonzero value is
-  an infinity of the XOR of the signs.
+  when the other operand is an infinity or a NaN. An infinity times a nonzero
+  value is an infinity of the XOR of the signs.
 * ``recip(q)`` is 1/q correctly rounded. ``recip`` of a zero is an infinity of
   its sign.
+* Every NaN result is 0x7FC0_0000.
 * Plane and position operands with an exponent field of 255 (infinities and
-  NaN) are outside the contract, and their results are unspecified.
+  NaN) are outside the contract, and their results are unspecified. Infinities
+  and NaNs that arise inside the evaluation follow the rules above.
 
 Every pixel is evaluated, covered or not, so that helper lanes have values.
 

@@ -152,13 +152,13 @@ def add(x, y, events=None):
 def mul(x, y, events=None):
     note_operands(events, x, y)
     sign = sign_of(x) ^ sign_of(y)
-    if is_nan(x) or is_nan(y):
-        return QUIET_NAN
 
-    # A zero operand wins over an infinity, so that zero planes give zero
-    # barycentrics although recip of a zero plane is an infinity.
+    # A zero operand wins over an infinity and a NaN, so that zero planes give
+    # zero barycentrics although recip of a zero plane is an infinity.
     if is_zero(x) or is_zero(y):
         return signed_zero(sign)
+    if is_nan(x) or is_nan(y):
+        return QUIET_NAN
     if is_special(x) or is_special(y):
         return signed_inf(sign)
 

@@ -127,6 +127,7 @@ def corner_cases():
         cases.append((name, [tuple(plane) for plane in planes], x, y))
 
     half = bits(0.5)
+    largest = 0x7F7FFFFF
     x_small, y_small = bits(10.5), bits(20.5)
 
     # Zero planes
@@ -169,13 +170,30 @@ def corner_cases():
     # Overflow to infinity
     case("overflow barycentrics", [constant(power(60)), constant(bits(-1.5 * 2.0 ** 30)),
                                    constant(power(-100))], x_small, y_small)
-    largest = 0x7F7FFFFF
     target = bits((1 + 2.0 ** -23) * 2.0 ** 63)
     case("overflow by rounding", [constant(bits((2 - 2.0 ** -23) * 2.0 ** 64)),
                                   constant(0x5F7FFFFF), constant(recip_source(target))],
          ZERO, ZERO)
     case("largest finite", [constant(largest), constant(0xFF7FFFFF), (ZERO, ZERO, ONE)],
          ZERO, ZERO)
+
+    # Infinities and NaNs that arise inside the evaluation
+    big, negative_big = power(127), power(127, 1)
+    negative_largest = 0xFF7FFFFF
+    four = bits(4.0)
+    case("opposite infinities in a sum", [(big, negative_big, ONE), (ZERO, ZERO, ONE),
+                                          (ZERO, ZERO, ONE)], four, four)
+    case("infinity against a finite sum", [(largest, negative_largest, ONE), (ZERO, ZERO, ONE),
+                                           (ZERO, ZERO, ONE)], bits(2.0), ONE)
+    case("infinity in a pixel step", [(largest, negative_largest, ZERO), (ZERO, ZERO, ZERO),
+                                      (ZERO, ZERO, ONE)], half, ZERO)
+    case("NaN in the w plane", [(ONE, ZERO, ZERO), (ZERO, ZERO, ZERO), (big, negative_big, ONE)],
+         four, four)
+    case("infinite w plane", [(ONE, ONE, ZERO), (ZERO, ONE, ONE), (big, big, ZERO)], four, four)
+    case("infinite numerators", [(big, ZERO, ZERO), (ZERO, negative_big, ZERO),
+                                 (ZERO, ZERO, bits(2.0))], four, four)
+    case("recip zero, nonzero numerators", [(ONE, ZERO, ZERO), (ZERO, bits(-1.0), ZERO),
+                                            (ZERO, ZERO, ZERO)], bits(2.5), bits(4.5))
 
     # Ties to even in the sums
     case("tie in sum, round down", [(ONE, ZERO, power(-24)), (ONE, ZERO, power(-23)),
@@ -249,37 +267,24 @@ def structured_cases(rng, count):
 
 def evaluate(planes, x, y):
     """Beats and events, or None when the vector leaves the contract."""
-    plane_events = set()
-    for plane in planes:
-        alp_fp.evaluate_plane(plane, x, y, plane_events)
+    # Plane and position operands with an exponent field of 255 leave the
+    # contract, and a result at the smallest normal depends on when
+    # tininess is detected.
+    operands = [element for plane in planes for element in plane] + [x, y]
+    if any(alp_fp.is_special(operand) for operand in operands):
+        return None
     events = set()
     beats = alp_fp.evaluate_quad(planes, x, y, events)
-
-    # An infinity inside the plane sums or at a non-zero numerator has no
-    # defined result, and a result at the smallest normal depends on when
-    # tininess is detected.
-    if "overflow" in plane_events or "special_operand" in plane_events:
-        return None
     if "tiny_boundary" in events:
-        return None
-    if "recip_zero" in events and not zero_numerators(planes, x, y):
         return None
     for beat in beats:
         for element in range(4):
-            if alp_fp.is_nan((beat >> (32 * element)) & 0xFFFFFFFF):
-                return None
+            value = (beat >> (32 * element)) & 0xFFFFFFFF
+            if alp_fp.is_nan(value):
+                events.add("nan_result")
+            elif alp_fp.is_special(value):
+                events.add("infinite_result")
     return beats, events
-
-
-def zero_numerators(planes, x, y):
-    p0 = alp_fp.evaluate_plane(planes[0], x, y)
-    p1 = alp_fp.evaluate_plane(planes[1], x, y)
-    p2 = alp_fp.evaluate_plane(planes[2], x, y)
-    for pixel in range(4):
-        if alp_fp.is_zero(p2[pixel]):
-            if not (alp_fp.is_zero(p0[pixel]) and alp_fp.is_zero(p1[pixel])):
-                return False
-    return True
 
 
 def main():

@@ -144,6 +144,58 @@ def test_corner_rules():
     assert alp_fp.mul(to_bits(2.0 ** -63), to_bits(2.0 ** -64)) == 0x00000000
 
 
+def test_special_rules():
+    one = to_bits(1.0)
+    positive_inf = 0x7F800000
+    negative_inf = 0xFF800000
+    nan = alp_fp.QUIET_NAN
+    assert alp_fp.add(positive_inf, one) == positive_inf
+    assert alp_fp.add(0xFF7FFFFF, positive_inf) == positive_inf
+    assert alp_fp.add(negative_inf, negative_inf) == negative_inf
+    assert alp_fp.add(positive_inf, negative_inf) == nan
+    assert alp_fp.add(0xFFC00001, one) == nan
+    assert alp_fp.add(positive_inf, 0x7F800001) == nan
+    assert alp_fp.mul(positive_inf, to_bits(-2.0)) == negative_inf
+    assert alp_fp.mul(nan, one) == nan
+    assert alp_fp.mul(nan, positive_inf) == nan
+    assert alp_fp.mul(0xFFC00000, 0x80000000) == 0x00000000
+    assert alp_fp.mul(0x80000000, nan) == 0x80000000
+    assert alp_fp.recip(nan) == nan
+    assert alp_fp.recip(0xFF800000) == 0x80000000
+
+    # Specials met inside the evaluation
+    planes = [(0x7F000000, 0xFF000000, one), (0, 0, one), (0, 0, one)]
+    beats = alp_fp.evaluate_quad(planes, to_bits(4.0), to_bits(4.0))
+    assert beats[0] & 0xFFFFFFFF == nan
+    planes = [(0x7F7FFFFF, 0xFF7FFFFF, one), (0, 0, one), (0, 0, one)]
+    beats = alp_fp.evaluate_quad(planes, to_bits(2.0), one)
+    assert beats[0] & 0xFFFFFFFF == positive_inf
+
+
+def test_specials_numpy():
+    rng = random.Random(4)
+    pool = [0x7F800000, 0xFF800000, 0x7FC00000, 0xFFC00001, 0x7F800001, 0x7F7FFFFF,
+            0xFF7FFFFF, 0x7F000000, 0xFF000000, to_bits(1.0), to_bits(-2.0)]
+    checked = 0
+    for _ in range(SAMPLES // 10):
+        x = rng.choice(pool) if rng.random() < 0.6 else random_normal(rng, -126, 127)
+        y = rng.choice(pool) if rng.random() < 0.6 else random_normal(rng, -126, 127)
+        with numpy.errstate(all="ignore"):
+            results = [(alp_fp.add(x, y), numpy.float32(to_value(x)) + numpy.float32(to_value(y))),
+                       (alp_fp.mul(x, y), numpy.float32(to_value(x)) * numpy.float32(to_value(y))),
+                       (alp_fp.recip(x), numpy.float32(1.0) / numpy.float32(to_value(x)))]
+        for got, value in results:
+            expected = numpy_bits(value)
+            if alp_fp.is_nan(expected):
+                assert got == alp_fp.QUIET_NAN, f"{x:08x} {y:08x}: {got:08x} is not the quiet NaN"
+            elif checkable(expected) or alp_fp.is_special(expected):
+                assert got == expected, f"{x:08x} {y:08x}: {got:08x} != {expected:08x}"
+            else:
+                continue
+            checked += 1
+    assert checked > SAMPLES // 10
+
+
 def test_quad_layout():
     one = to_bits(1.0)
     zero = 0

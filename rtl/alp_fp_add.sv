@@ -90,6 +90,23 @@ module alp_fp_add
 
   assign sticky = lost[swap];
 
+  // Operands with an exponent field of 255. A NaN operand, or two
+  // infinities of opposite sign, give the quiet NaN; otherwise an infinite
+  // operand gives that infinity.
+  logic special_a;
+  logic special_b;
+  logic nan;
+  logic infinite;
+  logic infinite_sign;
+
+  assign special_a     = operand_a[30:23] == 8'hFF;
+  assign special_b     = operand_b[30:23] == 8'hFF;
+  assign nan           = (special_a & (operand_a[22:0] != 23'd0))
+                       | (special_b & (operand_b[22:0] != 23'd0))
+                       | (special_a & special_b & (operand_a[31] ^ operand_b[31]));
+  assign infinite      = special_a | special_b;
+  assign infinite_sign = special_a ? operand_a[31] : operand_b[31];
+
   logic        larger_zero_q;
   logic [22:0] larger_fraction_q;
   logic [7:0]  exponent_q;
@@ -97,8 +114,14 @@ module alp_fp_add
   logic        subtract_q;
   logic        zero_sign_q;
   logic [26:0] aligned_q;
+  logic        nan_q;
+  logic        infinite_q;
+  logic        infinite_sign_q;
 
   always_ff @(posedge clk) begin
+    nan_q             <= nan;
+    infinite_q        <= infinite;
+    infinite_sign_q   <= infinite_sign;
     larger_zero_q     <= larger[30:23] == 8'd0;
     larger_fraction_q <= larger[22:0];
     exponent_q        <= larger[30:23];
@@ -125,8 +148,14 @@ module alp_fp_add
   logic [7:0]  exponent_2q;
   logic        sign_2q;
   logic        zero_sign_2q;
+  logic        nan_2q;
+  logic        infinite_2q;
+  logic        infinite_sign_2q;
 
   always_ff @(posedge clk) begin
+    nan_2q           <= nan_q;
+    infinite_2q      <= infinite_q;
+    infinite_sign_2q <= infinite_sign_q;
     total_q      <= total;
     leading_q    <= leading_zeros(total);
     exponent_2q  <= exponent_q;
@@ -169,7 +198,11 @@ module alp_fp_add
   assign step = rounded[23];
 
   always_comb begin
-    if (leading_q == 5'd28) begin
+    if (nan_2q) begin
+      result = QUIET_NAN;
+    end else if (infinite_2q) begin
+      result = {infinite_sign_2q, 8'hFF, 23'd0};
+    end else if (leading_q == 5'd28) begin
       result = {zero_sign_2q, 31'd0};
     end else if (underflow_at[step]) begin
       result = {sign_2q, 31'd0};

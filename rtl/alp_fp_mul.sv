@@ -141,10 +141,14 @@ module alp_fp_mul
   assign sticky_at[0]  = product_zeros < 6'd22;
   assign sticky_at[1]  = product_zeros < 6'd23;
 
-  // An infinite operand overflows at every step, and a zero operand still wins
+  // An infinite operand overflows at every step and a NaN operand gives the
+  // quiet NaN, but a zero operand wins over both
   logic infinite;
+  logic nan;
 
   assign infinite = (operand_a[30:23] == 8'hFF) | (operand_b[30:23] == 8'hFF);
+  assign nan      = ((operand_a[30:23] == 8'hFF) & (operand_a[22:0] != 23'd0))
+                  | ((operand_b[30:23] == 8'hFF) & (operand_b[22:0] != 23'd0));
 
   // Exponent candidates for a normalization and rounding increment of 0, 1, 2
   logic [9:0] exponent_base;
@@ -168,6 +172,7 @@ module alp_fp_mul
   logic [1:0]  sticky_q;
   logic        sign_q;
   logic        zero_q;
+  logic        nan_q;
   logic [2:0]  overflow_q;
   logic [2:0]  underflow_q;
   logic [7:0]  field_q [3];
@@ -178,6 +183,7 @@ module alp_fp_mul
     sticky_q    <= sticky_at;
     sign_q      <= operand_a[31] ^ operand_b[31];
     zero_q      <= zero_a | zero_b;
+    nan_q       <= nan;
     overflow_q  <= overflow_at;
     underflow_q <= underflow_at;
     field_q     <= field_at;
@@ -218,7 +224,11 @@ module alp_fp_mul
     assign underflow = rounded[23] ? underflow_q[shift + 1] : underflow_q[shift];
 
     always_comb begin
-      if (zero_q || underflow) begin
+      if (zero_q) begin
+        result_at[shift] = {sign_q, 31'd0};
+      end else if (nan_q) begin
+        result_at[shift] = QUIET_NAN;
+      end else if (underflow) begin
         result_at[shift] = {sign_q, 31'd0};
       end else if (overflow) begin
         result_at[shift] = {sign_q, 8'hFF, 23'd0};

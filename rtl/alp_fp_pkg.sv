@@ -5,6 +5,9 @@
 
 package alp_fp_pkg;
 
+  // The one NaN that the units return
+  localparam logic [31:0] QUIET_NAN = 32'h7FC0_0000;
+
   // Sklansky parallel-prefix sum. Narrower operands are zero-extended and
   // the unused upper bits fold away in synthesis. It is a function and not a
   // module, so that a kept hierarchy does not split it from its neighbours.

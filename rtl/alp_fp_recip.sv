@@ -41,6 +41,7 @@ module alp_fp_recip
     logic       sign;
     logic [7:0] exponent;
     logic       infinite;
+    logic       nan;
     logic       vanish;
     logic       exact;
   } tag_t;
@@ -133,8 +134,9 @@ module alp_fp_recip
   // --------------------------------------------------------------------------
 
   // The dividend 1/2 over the divisor d = M/2 gives 1/M for M in [1, 2).
-  // An exact power of two skips the rounding, and a result exponent at or
-  // below zero flushes.
+  // An exact power of two skips the rounding, a result exponent at or below
+  // zero flushes (an infinite operand among them), and a NaN operand gives the
+  // quiet NaN.
   state_t entry;
 
   always_comb begin
@@ -157,6 +159,7 @@ module alp_fp_recip
     entry.tag.sign     = operand[31];
     entry.tag.exponent = power ? 8'd254 - field : 8'd253 - field;
     entry.tag.infinite = field == 8'd0;
+    entry.tag.nan      = (field == 8'hFF) & ~power;
     entry.tag.vanish   = power ? (field >= 8'd254) : (field >= 8'd253);
     entry.tag.exact    = power;
   end
@@ -262,7 +265,9 @@ module alp_fp_recip
 
     fraction = negative ? quotient_at[1][23:1] : quotient_at[0][23:1];
 
-    if (last_tag.infinite) begin
+    if (last_tag.nan) begin
+      result = QUIET_NAN;
+    end else if (last_tag.infinite) begin
       result = {last_tag.sign, 8'hFF, 23'd0};
     end else if (last_tag.vanish) begin
       result = {last_tag.sign, 31'd0};

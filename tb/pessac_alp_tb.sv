@@ -13,13 +13,14 @@ module pessac_alp_tb;
   // Sizes and register map
   // ==========================================================================
 
-  localparam int     PRIM_MAX    = 4096;
-  localparam int     WAVE_MAX    = 2048;
-  localparam int     TAG_MAX     = 4096;
-  localparam int     VECTORS     = 256;
-  localparam int     WORDS       = 27;
-  localparam longint CYCLE_LIMIT = 40000;
-  localparam int     FP_CORNERS  = 8;
+  localparam int     PRIM_MAX     = 4096;
+  localparam int     WAVE_MAX     = 2048;
+  localparam int     TAG_MAX      = 4096;
+  localparam int     VECTORS      = 256;
+  localparam int     WORDS        = 27;
+  localparam longint CYCLE_LIMIT  = 40000;
+  localparam int     FP_CORNERS   = 8;
+  localparam int     FP_OVERFLOWS = 2;
 
   localparam logic [11:0] REG_ID       = 12'h000;
   localparam logic [11:0] REG_CONFIG   = 12'h004;
@@ -36,6 +37,7 @@ module pessac_alp_tb;
 
   localparam logic [31:0] ID_VALUE     = 32'h414C_5001;
   localparam logic [31:0] CONFIG_RESET = 32'h0000_0040;
+  localparam logic [31:0] QUIET_NAN    = 32'h7FC0_0000;
 
   localparam int RESP_OKAY      = 0;
   localparam int RESP_ERROR     = 1;
@@ -551,6 +553,8 @@ module pessac_alp_tb;
 
     // Every FP32 value is exact in a double, and a double result rounded once
     // more to FP32 is correctly rounded for add, mul and divide (53 >= 2*24+2).
+    // Infinities and NaNs pass through the double arithmetic, and every NaN
+    // leaves as the one quiet NaN of the evaluator.
 
     function real fp_to_real(input logic [31:0] value);
       logic [63:0] bits;
@@ -572,7 +576,7 @@ module pessac_alp_tb;
       int          exponent;
       bits = $realtobits(value);
       if (bits[62:52] == 11'h7FF) begin
-        return {bits[63], 8'hFF, bits[51:30], bits[29] | (|bits[28:0])};
+        return (bits[51:0] != 52'd0) ? QUIET_NAN : {bits[63], 8'hFF, 23'd0};
       end
       if (bits[62:52] == 11'd0) begin
         return {bits[63], 31'd0};
@@ -596,6 +600,7 @@ module pessac_alp_tb;
       return {bits[63], exponent[7:0], mantissa[22:0]};
     endfunction
 
+    // A zero operand gives a zero, also beside an infinity or a NaN
     function logic [31:0] fp_mul(input logic [31:0] a, input logic [31:0] b);
       if (a[30:23] == 8'd0 || b[30:23] == 8'd0) begin
         return {a[31] ^ b[31], 31'd0};
@@ -618,74 +623,46 @@ module pessac_alp_tb;
       return value[30:23] == 8'hFF;
     endfunction
 
-    // An infinite or NaN operand leaves the result outside the contract, except that
-    // a zero operand of mul gives a zero as the reference model does
-    function bit mul_defined(input logic [31:0] a, input bit a_defined, input logic [31:0] b,
-                             input bit b_defined);
-      if (!a_defined || !b_defined) begin
-        return 1'b0;
-      end
-      if (a[30:23] == 8'd0 || b[30:23] == 8'd0) begin
-        return 1'b1;
-      end
-      return !fp_special(a) && !fp_special(b);
-    endfunction
-
-    function bit add_defined(input logic [31:0] a, input bit a_defined, input logic [31:0] b,
-                             input bit b_defined);
-      return a_defined && b_defined && !fp_special(a) && !fp_special(b);
-    endfunction
-
     // Barycentric beats of one quad, beat 1 in the upper half, and the bits that the
-    // contract defines
+    // contract defines. Each pixel value of a plane depends on all of its elements
+    // and on both coordinates, so one infinite or NaN operand among them leaves the
+    // barycentrics that use the plane undefined.
     function logic [255:0] evaluate_quad(input logic [127:0] plane0, input logic [127:0] plane1,
                                          input logic [127:0] plane2, input logic [63:0] position,
                                          output logic [255:0] defined);
-      logic [127:0] planes  [3];
-      logic [31:0]  value   [3][4];
-      bit           valid   [3][4];
+      logic [127:0] planes        [3];
+      logic [31:0]  value         [3][4];
+      bit           plane_defined [3];
       logic [31:0]  a;
       logic [31:0]  b;
       logic [31:0]  c;
       logic [31:0]  x;
       logic [31:0]  y;
-      logic [31:0]  ax;
-      logic [31:0]  by;
-      logic [31:0]  sum;
       logic [31:0]  r;
-      bit           sum_valid;
-      bit           r_valid;
-      logic [31:0]  result  [8];
-      bit           known   [8];
+      logic [31:0]  result        [8];
+      bit           known         [8];
       planes[0] = plane0;
       planes[1] = plane1;
       planes[2] = plane2;
       x = position[31:0];
       y = position[63:32];
       for (int plane = 0; plane < 3; plane++) begin
-        a   = planes[plane][31:0];
-        b   = planes[plane][63:32];
-        c   = planes[plane][95:64];
-        ax  = fp_mul(a, x);
-        by  = fp_mul(b, y);
-        sum = fp_add(ax, by);
-        sum_valid = add_defined(ax, mul_defined(a, 1'b1, x, 1'b1), by, mul_defined(b, 1'b1, y, 1'b1));
-        value[plane][0] = fp_add(sum, c);
-        valid[plane][0] = add_defined(sum, sum_valid, c, 1'b1);
+        a = planes[plane][31:0];
+        b = planes[plane][63:32];
+        c = planes[plane][95:64];
+        plane_defined[plane] = !fp_special(a) && !fp_special(b) && !fp_special(c)
+                               && !fp_special(x) && !fp_special(y);
+        value[plane][0] = fp_add(fp_add(fp_mul(a, x), fp_mul(b, y)), c);
         value[plane][1] = fp_add(value[plane][0], a);
-        valid[plane][1] = add_defined(value[plane][0], valid[plane][0], a, 1'b1);
         value[plane][2] = fp_add(value[plane][0], b);
-        valid[plane][2] = add_defined(value[plane][0], valid[plane][0], b, 1'b1);
         value[plane][3] = fp_add(value[plane][1], b);
-        valid[plane][3] = add_defined(value[plane][1], valid[plane][1], b, 1'b1);
       end
       for (int pixel = 0; pixel < 4; pixel++) begin
-        r       = fp_recip(value[2][pixel]);
-        r_valid = valid[2][pixel] && !fp_special(value[2][pixel]);
+        r = fp_recip(value[2][pixel]);
         result[2*pixel]   = fp_mul(value[0][pixel], r);
-        known[2*pixel]    = mul_defined(value[0][pixel], valid[0][pixel], r, r_valid);
+        known[2*pixel]    = plane_defined[0] && plane_defined[2];
         result[2*pixel+1] = fp_mul(value[1][pixel], r);
-        known[2*pixel+1]  = mul_defined(value[1][pixel], valid[1][pixel], r, r_valid);
+        known[2*pixel+1]  = plane_defined[1] && plane_defined[2];
       end
       for (int i = 0; i < 8; i++) begin
         defined[32*i +: 32] = known[i] ? 32'hFFFF_FFFF : 32'd0;
@@ -2930,6 +2907,9 @@ module pessac_alp_tb;
     endtask
 
     task test_random();
+      phase_fp_overflow();
+      check_quiet();
+
       noise                = 1'b1;
       setup_single_percent = 20;
       setup_lane1_percent  = 30;
@@ -3425,6 +3405,72 @@ module pessac_alp_tb;
         push_quads(p, 0);
       end
       drain(3000);
+      phase_end();
+    endtask
+
+    // Finite planes whose products overflow, so that infinities and a NaN arise
+    // inside the evaluation. Each case is a one-quad primitive of three words,
+    // sent as a two-lane beat and a lane 0 beat, and its wave closes on the idle
+    // timeout. The run starts with it while CONFIG holds its reset value.
+    task phase_fp_overflow();
+      logic [95:0]  plane    [FP_OVERFLOWS][3];
+      logic [63:0]  position [FP_OVERFLOWS];
+      logic [255:0] beats    [FP_OVERFLOWS];
+      logic [255:0] result;
+      logic [255:0] defined;
+      int           base;
+      int           p;
+      int           seq;
+      phase_begin("infinities and NaNs from finite planes");
+
+      // Paired lanes without gaps, wave_ready high
+      setup_gap_percent    = 0;
+      setup_single_percent = 0;
+      setup_lane1_percent  = 0;
+      quad_gap_percent     = 0;
+      wave_ready_percent   = 100;
+
+      // Products of opposite infinities, so b0/w is a NaN at every pixel
+      plane[0]    = '{96'h3F800000_FF000000_7F000000,
+                      96'h3F800000_00000000_00000000,
+                      96'h3F800000_00000000_00000000};
+      position[0] = 64'h40800000_40800000;
+      beats[0]    = 256'h3F800000_7FC00000_3F800000_7FC00000_3F800000_7FC00000_3F800000_7FC00000;
+
+      // One product overflows, so b0/w stays +inf at every pixel
+      plane[1]    = '{96'h3F800000_FF7FFFFF_7F7FFFFF,
+                      96'h3F800000_00000000_00000000,
+                      96'h3F800000_00000000_00000000};
+      position[1] = 64'h3F800000_40000000;
+      beats[1]    = 256'h3F800000_7F800000_3F800000_7F800000_3F800000_7F800000_3F800000_7F800000;
+
+      for (int i = 0; i < FP_OVERFLOWS; i++) begin
+        result = evaluate_quad({32'd0, plane[i][0]}, {32'd0, plane[i][1]}, {32'd0, plane[i][2]},
+                               position[i], defined);
+        if (result != beats[i] || defined != {256{1'b1}}) begin
+          fail($sformatf("bench model gives %h (defined %h) for overflow case %0d, the reference model %h",
+                         result, defined, i, beats[i]));
+        end
+
+        base = wave_count;
+        p = make_prim(0, 1, 0);
+        for (int k = 0; k < 3; k++) begin
+          prim_word[p][k] = {32'd0, plane[i][k]};
+        end
+        prim_placed[p] = 1'b1;
+        prim_place[p]  = position[i];
+        push_setup(p);
+        push_quads(p, 0);
+        drain(1000);
+
+        // The scoreboard has compared every value of the quad with the model
+        seq = wave_of_prim(base, p);
+        if (seq < 0 || wave_quads[seq] != 1 || wave_bary_beats[seq] != 2) begin
+          fail($sformatf("overflow case %0d gave no one-quad wave with two barycentric beats", i));
+        end else if ({wave_bary_care[seq][1][0], wave_bary_care[seq][0][0]} != {256{1'b1}}) begin
+          fail($sformatf("overflow case %0d was not checked in full", i));
+        end
+      end
       phase_end();
     endtask
 
