@@ -30,7 +30,7 @@ reset.
 2. AHB-Lite
 ===========
 
-The slave holds ``ahb_hreadyout`` low during its own reset and for up to three
+The slave holds ``ahb_hreadyout`` low during its own reset and for up to six
 ``fabric_clk`` cycles after ``fabric_rst_n`` rises. An interconnect with other
 slaves must keep ``ahb_hsel`` low for Pessac-ALP until ``ahb_hreadyout`` is
 high, because an address phase sampled while the slave is still in reset would

@@ -124,7 +124,9 @@ least one quad.
 
 The block holds ``quad_ready`` low while the next quad is a first quad and its
 primitive has no slot yet, so the quad stream may run ahead of the setup
-stream or behind it. A quad without ``quad_first`` while no primitive is open
+stream or behind it. It also holds ``quad_ready`` low while two closed waves
+wait for their issue, and takes at most one quad every other cycle while one
+waits. A quad without ``quad_first`` while no primitive is open
 (after reset, or after a last quad) is accepted and discarded. Because
 ``quad_ready`` comes from a register, such a quad may wait until the next
 primitive has a slot before it is accepted.
@@ -163,7 +165,8 @@ are taken as 8.
 
 A primitive ends with its last word. A word 0 that arrives before the
 previous primitive's last word ends that primitive early. Its missing words
-are not written, and they read as the slot's earlier contents. A primitive
+are not written, and they read as the slot's earlier contents, which are
+unknown after power-up. A primitive
 that has not ended holds back the issue of its wave, so the source must
 complete or end every primitive. A word that belongs to no primitive is
 accepted and discarded.
@@ -191,7 +194,9 @@ behind those reads and holds back the issue of its own wave (section 8).
 Within the banks left it takes the one whose write buffer is emptiest, and
 the lowest bank number on a tie, and in that bank the lowest free slot.
 
-A slot that becomes free in a cycle can be allocated in that same cycle.
+A slot that becomes free in a cycle can be allocated in that same cycle. A
+retire taken at a ``core_clk`` edge frees its slots for a word 0 taken from the
+second edge after it.
 
 A word 0 is accepted only when a slot can be allocated for it in the same
 cycle, so every free slot can hold a primitive that waits for its first quad,
@@ -217,14 +222,15 @@ The forming wave closes at the first of these events.
    bank conflict           a quad whose primitive is not yet in the wave uses a bank that
                            another primitive of the wave uses, so the wave closes without
                            it and the quad starts the next wave
-   idle timeout            no quad has been packed for ``IDLE_TIMEOUT`` cycles and the wave
-                           holds at least one quad
+   idle timeout            no quad has been packed for the ``IDLE_TIMEOUT`` that was in
+                           force when the last quad was packed, and the wave holds at least
+                           one quad
    flush                   a write of 1 to bit 0 of ``FLUSH`` while the wave holds a quad
    ======================  ==============================================================
 
 A wave therefore reads each bank at most once for each word. At its close a
 wave takes the lowest free wave identifier. With all 16 identifiers in flight
-the packer waits, and ``quad_ready`` falls once a quad is waiting. The
+the packer waits, and ``quad_ready`` falls once two quads are waiting. The
 positions of a wave beyond its last quad are unused.
 
 5.3 Slot lifetime
@@ -243,10 +249,40 @@ A close and a retire in the same cycle both take effect before this test. The
 closing wave's slots are held by the new wave from that cycle on, and the
 retired wave's references are gone.
 
-A retire whose identifier is not in flight is ignored and counted in
-``RETIRES_IGNORED``. A wave must be retired only after its last beat has been
-taken. A wave retired earlier frees its identifier and slots at once, and the
-beats of that wave and of later waves are then undefined.
+A retire takes effect in the cycle after its transfer, ahead of a close in
+that cycle. A retire whose identifier is not in flight is ignored and counted
+in ``RETIRES_IGNORED``. A wave must be retired only after its last beat has
+been taken. A wave retired earlier frees its identifier and slots at once, and
+the beats of that wave and of later waves are then undefined.
+
+5.4 Timing at the ports
+-----------------------
+
+Sections 5.1 to 5.3 state their rules on internal events. The table below
+gives the ``core_clk`` edge of each event, counted from the edge N of the
+port transfer that causes it, when no quad, beat or close waits.
+
+.. table:: Event timing from the ports
+
+   ================  ==============================================================
+   Transfer at N     Outcome
+   ================  ==============================================================
+   quad              packed at N + 1
+   eighth quad       the wave closes at N + 2
+   conflicting quad  the wave closes at N + 1, and the quad is packed into the next
+                     wave at N + 2
+   last quad         the wave closes on the idle timeout at N + T + 2, where T is the
+                     ``IDLE_TIMEOUT`` in force when the quad was packed
+   ``FLUSH`` write   the wave closes at the fourth or fifth ``core_clk`` edge after
+                     the first ``fabric_clk`` edge of the write's data phase, and
+                     before that data phase ends
+   retire            takes effect at N + 1
+   word 0            sees the forming wave, the primitives waiting for their first
+                     quad and the closed waves' reads as they stand after edge N - 1
+   setup word        counts in its write buffer's fill, in the allocator's choice of
+                     the emptiest buffer, for a word 0 taken from N + 3 to W + 1,
+                     where W is the edge at which the word is written into its bank
+   ================  ==============================================================
 
 6. Wave stream
 ==============
@@ -355,16 +391,16 @@ these hold.
 
 * The primitive of every slot of the wave has ended, and every word sent for
   it has reached its bank.
-* At least ``EVAL_INTERVAL`` cycles have passed since the last issue, and the
-  wave's first plane read is at least ``EVAL_INTERVAL`` cycles after the last
-  wave's first plane read.
+* At least ``EVAL_INTERVAL`` cycles have passed since the last issue.
 * The slices have room for the wave's header and barycentric beats, and for
   its first attribute beat when it has one. Each later attribute read waits
   for room for its own beat.
 * The previous wave's reads are done.
 
 A wave reads word K of all its primitives in one cycle, attribute words first
-and the three plane words last, in three consecutive cycles.
+and the three plane words last, in three consecutive cycles. The first plane
+read waits until ``EVAL_INTERVAL`` cycles after the last wave's first plane
+read.
 
 A wave's words are written while the wave before it is read. A word whose bank
 is being read waits, and its wave is then issued late by as many cycles. The
@@ -381,8 +417,8 @@ cycles the time from a wave's first setup beat to its retire must stay under
 16 x 18 = 288 cycles. The margin is smaller than that count suggests, because
 free slots collect in the banks that the forming wave uses. The rate is taken
 as the mean time between the issues of 32 consecutive full waves, in the worst
-such window of the steady state, so that a late issue counts. The reference
-model sustains 18 cycles by that measure for every retire delay up to 225
+such window of the steady state, so that a late issue counts. By that measure
+the design sustains 18.00 cycles a wave for every fixed retire delay up to 200
 cycles, and the stated 128 cycles keep a margin below that.
 
 9. Registers
@@ -401,7 +437,7 @@ states.
    Offset   Name                 Access  Domain  Reset         Function
    =======  ===================  ======  ======  ============  ===================================================
    0x000    ``ID``               RO      fabric  0x414C_5001   block identifier
-   0x004    ``CONFIG``           RW      fabric  0x0000_0040   bits 15:0 ``IDLE_TIMEOUT`` in core cycles, 0 taken as 1
+   0x004    ``CONFIG``           RW      fabric  0x0000_0040   bits 15:0 ``IDLE_TIMEOUT`` in core cycles, 0 taken as 1, bits 31:16 read as 0
    0x008    ``FLUSH``            WO      core    \-            bit 0 written as 1 closes the forming wave, reads 0
    0x00C    ``SCRATCH``          RW      fabric  0x0000_0000   free for software
    0x010    ``STATUS``           RO      core    \-            bits 4:0 waves in flight, 14:8 free slots, 19:16 quads in the forming wave
@@ -415,7 +451,8 @@ states.
    =======  ===================  ======  ======  ============  ===================================================
 
 Counters are 32 bits and wrap. The core sees ``CONFIG`` through a
-synchronizing handshake within 32 core cycles of the write.
+synchronizing handshake within 32 core cycles of the write at the rated clock
+frequencies.
 
 9.1 Resets
 ----------
@@ -433,9 +470,10 @@ a transfer while the logic behind it is in reset.
    =============================  ================================================================
    ``core_rst_n`` low             From the third ``core_clk`` edge with the reset low, every ready
                                   and ``wave_valid`` are low, and ``wave_id`` and ``wave_kind``
-                                  are 0 from the sixth edge. All slots, waves, beats, counters
-                                  and the core's copy of ``CONFIG`` are cleared. Fabric registers
-                                  keep their values.
+                                  are 0 from the sixth edge. All slots are freed, the banks
+                                  keeping their words, and all waves, beats, counters and the
+                                  core's copy of ``CONFIG`` are cleared. Fabric registers keep
+                                  their values.
    ``core_rst_n`` rises           The readies rise within 10 ``core_clk`` cycles, after every
                                   partition has left reset. The core takes ``CONFIG`` from the
                                   fabric registers again.
@@ -443,7 +481,9 @@ a transfer while the logic behind it is in reset.
                                   in reset, or that has not ended 5 ``fabric_clk`` cycles after
                                   ``core_rst_n`` falls, ends with ERROR. One that ends before then
                                   may end with OKAY, and its read data is then from before the
-                                  reset.
+                                  reset. An access whose address phase comes before the fifth
+                                  ``fabric_clk`` edge after the fourth ``core_clk`` edge after
+                                  ``core_rst_n`` rises also ends with ERROR.
    ``fabric_rst_n`` low           From the third ``fabric_clk`` edge with the reset low, fabric
                                   registers return to their reset values, ``ahb_hreadyout``
                                   is low and no transfer is accepted. The core's copy of
@@ -452,6 +492,8 @@ a transfer while the logic behind it is in reset.
                                   slave then takes an address phase. A core access that was
                                   pending at the fabric reset is abandoned in both domains.
    =============================  ================================================================
+
+Each reset must stay low for at least three edges of its own clock.
 
 ``ahb_hreadyout`` is held low during the fabric reset and its synchronizer,
 so that an address phase presented in the first cycle after the reset waits

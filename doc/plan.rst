@@ -307,15 +307,17 @@ synchronized core reset reaches the partitions through two pipeline
 registers in the spine and one inside each partition, and the readies rise
 only after that last stage has released every partition.
 
-Every flip-flop except the synchronizers' first stages is scanned. Chains
-never mix clock domains. Each partition has two chains of its own, declared in
-its RTL. The top's chain N runs from ``scan_in[N]`` through partition N's two
-chains, connected as the RTL connects them, and then through a share of the
-top's core flip-flops to ``scan_out[N]``, so that only the ``scan_out`` ports
-are rewired. The top's chains are stitched by location after placement and
-again by clock leaf once the tree is built, as the partition's are. Chain 8
-holds the fabric domain. Clock gates
-are ``ICGx1_ASAP7_75t_R`` behind the wrapper ``alp_clock_gate``, with the test
+Every flip-flop except the synchronizers' first stages and the reset
+synchronizers' asynchronously reset second stages is scanned. Scan insertion
+finds no scan flip-flop for those second stages, leaves them off the chains
+and warns. Chains never mix clock domains. Each partition has two chains of
+its own, declared in its RTL. The top's chain N runs from ``scan_in[N]``
+through partition N's two chains, connected as the RTL connects them, and
+then through a share of the top's core flip-flops to ``scan_out[N]``, so that
+only the ``scan_out`` ports are rewired. The top's chains are stitched by
+location after placement and again by clock leaf once the tree is built, as
+the partition's are. Chain 8 holds the fabric domain. Clock gates are
+``ICGx1_ASAP7_75t_R`` behind the wrapper ``alp_clock_gate``, with the test
 enable tied to ``scan_mode``.
 
 7. Power grid

@@ -74,7 +74,7 @@ The routed top picture above is of `final-b9c3fd89cf03`.
 | Partition utilization | 50% | 49.5% routed, with 3,411 hold buffers, core 74.304 x 187.92 um | `make part-final-check` on `final-08acdc7c3e7a` |
 | Channels between partitions | 10 um at most | 5.184 um, checked by `scripts/check_floorplan.py` | `make top-floorplan-ci` |
 | Top routing congestion (review R7) | no overflow | overflow 0 at global route after repair, all 1,376 wires that cross a partition row straight on M7 (`make top-crossings`), detailed route ends with 0 violations, the ECO stage's full route too, and every routing item passes at sign-off (met) | `route-b1c045a2a292`; `eco-992a2f783d3e`; sign-off of `final-00f39008557f` |
-| Scan chains | every flop but the synchronizers' first stages on a chain | partition: 2 chains of 3,193 flops, which shift in the routed netlist; top: 9 chains, each partition's two chains connected as the RTL connects them and then the top's flops, restitched by clock leaf, which shift in the routed netlist | `make part-scan-sim` on `final-08acdc7c3e7a`, `make top-scan-sim` on `final-00f39008557f` (`make netlist-sims`, seventh round) |
+| Scan chains | every flop but the synchronizers' first stages and the reset synchronizers' asynchronously reset second stages on a chain | partition: 2 chains of 3,193 flops, which shift in the routed netlist; top: 9 chains, each partition's two chains connected as the RTL connects them and then the top's flops, restitched by clock leaf, which shift in the routed netlist | `make part-scan-sim` on `final-08acdc7c3e7a`, `make top-scan-sim` on `final-00f39008557f` (`make netlist-sims`, seventh round) |
 | No unknown control output after reset | four-state simulation | passes on the routed partition and the routed top | `make part-xprop-sim` and `make top-xprop-sim`, same runs |
 | Partition cells | about 22,000 | 30,242 at placement, interval 12 | `place-9b15bb9f532d` |
 | Top cells | about 16,000 | 37,079 at placement, with port buffers and repeaters; 40,382 routed without fill and taps | `place-9e23ed954229`; `make top-final-check` on `final-00f39008557f` |
