@@ -1,18 +1,18 @@
 name,figure,value
 alp_part,bench_wave_cycles,18
 alp_part,bench_wave_issue_cycles,5
-alp_part,cell_area_um2,5449.1
+alp_part,cell_area_um2,5431.28
 alp_part,core_area_um2,13963.2
 alp_part,die_area_um2,14452.2
 alp_part,excepted_endpoints,0
 alp_part,exceptions,2
-alp_part,hold_slack_ns,0.007504
+alp_part,hold_slack_ns,0.008358
 alp_part,period_ns,1.176
-alp_part,power_mw,18.9821
-alp_part,setup_slack_ns,0.020991
-alp_part,synth_cells,31242
-alp_part,timed_endpoints,26512
-alp_part,wire_length_um,210123
+alp_part,power_mw,18.9247
+alp_part,setup_slack_ns,0.013787
+alp_part,synth_cells,30761
+alp_part,timed_endpoints,26584
+alp_part,wire_length_um,209903
 alp_part-reduced,bench_wave_cycles,18
 alp_part-reduced,bench_wave_issue_cycles,5
 alp_part-reduced,cell_area_um2,5446.81

@@ -104,7 +104,13 @@ gate's enable is one instantiated AO21 after the pin. Its reason is the
 partition's tree stage, which missed setup by 68 ps on that enable once the
 `slice_ready` budget was derived again from the routed top. The change was
 reviewed on its own (design review, change review C2), after a first
-attempt was rejected there (C1). The base outline that 50%
+attempt was rejected there (C1). Commit 25e95e6 makes the evaluator's
+adder, multiplier and reciprocal return the IEEE 754 result for an operand
+with an exponent field of 255, since finite planes and positions can
+overflow inside the evaluation (interface specification, section 7): the
+adder gave +0 for two infinities of opposite sign and a finite difference
+for an infinity against a large finite value. Its reason is a failing case
+of the bench, which the random run now sends through the ports. The base outline that 50%
 partition utilization gives is derived in the design plan, sections 5.1 and
 5.2.
 
