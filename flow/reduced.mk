@@ -15,6 +15,8 @@ REDUCED_CORES := 4
 # beside the top's eight; each stage repeats exactly at its own fixed count.
 # At four, its detailed route took 11,733 s.
 RPART_LAYOUT_CORES := 7
+# The reduced top's layout stages run at seven threads for the same reason.
+RTOP_LAYOUT_CORES  := 7
 
 reduced_key = $(shell (echo $(1); cat /dev/null $(2)) | sha1sum | cut -c1-12)
 
@@ -221,7 +223,7 @@ RTOP_HOOKS_KEY     := $(call reduced_key,hooks,$(sort $(wildcard $(addprefix $(T
 RTOP_NETLIST_KEY   := $(call reduced_key,$(TOP_SYNTH_KEY) frozen,$(wildcard $(RTOP_VIEWS)))
 RTOP_FLOORPLAN_KEY := $(call reduced_key,$(RTOP_NETLIST_KEY) $(TOP_FLOORPLAN_KEY),$(TOP_FLOORPLAN_FILES) $(RTOP_PATCH))
 RTOP_PLACE_KEY     := $(call reduced_key,$(RTOP_FLOORPLAN_KEY),$(TOP_PLACE_FILES))
-RTOP_CTS_KEY       := $(call reduced_key,$(RTOP_PLACE_KEY) $(TOP_LAYOUT_CORES),$(TOP_CTS_FILES))
+RTOP_CTS_KEY       := $(call reduced_key,$(RTOP_PLACE_KEY) $(RTOP_LAYOUT_CORES),$(TOP_CTS_FILES))
 RTOP_ROUTE_KEY     := $(call reduced_key,$(RTOP_CTS_KEY),$(TOP_ROUTE_FILES))
 RTOP_ECO_KEY       := $(call reduced_key,$(RTOP_ROUTE_KEY),$(TOP_ECO_FILES))
 RTOP_TRIM_KEY      := $(call reduced_key,$(RTOP_ECO_KEY),$(TOP_TRIM_FILES))
@@ -307,30 +309,30 @@ $(RTOP_PLACE_DIR)/place.done: $(RTOP_FLOORPLAN_DIR)/floorplan.done | $(RTOP_HOOK
 $(RTOP_CTS_DIR)/cts.done: $(RTOP_PLACE_DIR)/place.done | $(RTOP_HOOKS_DIR)/hooks.done
 	$(call rtop_tree_views,$(RTOP_PART_VIEWS))
 	$(call top_seed,$(RTOP_PLACE_DIR),$(RTOP_CTS_DIR),3_place.odb 3_place.sdc)
-	$(call rtop_run,$(RTOP_CTS_DIR),run RUN_SCRIPT=$(RTOP_HOOKS)/cts.tcl RUN_LOG_NAME_STEM=4_1_cts,,$(TOP_LAYOUT_CORES))
+	$(call rtop_run,$(RTOP_CTS_DIR),run RUN_SCRIPT=$(RTOP_HOOKS)/cts.tcl RUN_LOG_NAME_STEM=4_1_cts,,$(RTOP_LAYOUT_CORES))
 	touch $@
 
 $(RTOP_ROUTE_DIR)/global_route.done: $(RTOP_CTS_DIR)/cts.done | $(RTOP_HOOKS_DIR)/hooks.done
 	$(call top_seed,$(RTOP_CTS_DIR),$(RTOP_ROUTE_DIR),4_cts.odb 4_cts.sdc)
 	export QT_QPA_PLATFORM=offscreen; $(call rtop_run,$(RTOP_ROUTE_DIR),run OR_ARGS=-gui \
-	  RUN_SCRIPT=$(RTOP_HOOKS)/route.tcl RUN_LOG_NAME_STEM=5_1_grt,,$(TOP_LAYOUT_CORES))
+	  RUN_SCRIPT=$(RTOP_HOOKS)/route.tcl RUN_LOG_NAME_STEM=5_1_grt,,$(RTOP_LAYOUT_CORES))
 	touch $@
 
 $(RTOP_ROUTE_DIR)/route.done: $(RTOP_ROUTE_DIR)/global_route.done | $(RTOP_HOOKS_DIR)/hooks.done
-	$(call rtop_run,$(RTOP_ROUTE_DIR),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(TOP_HOOKS)/layout.mk,$(TOP_LAYOUT_CORES))
+	$(call rtop_run,$(RTOP_ROUTE_DIR),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(TOP_HOOKS)/layout.mk,$(RTOP_LAYOUT_CORES))
 	touch $@
 
 # Repair on the routed database, with extracted parasitics, as in the base
 $(RTOP_ECO_DIR)/eco.done: $(RTOP_ROUTE_DIR)/route.done | $(RTOP_HOOKS_DIR)/hooks.done
 	$(call top_seed,$(RTOP_ROUTE_DIR),$(RTOP_ECO_DIR),5_route.odb 5_route.sdc)
-	$(call rtop_run,$(RTOP_ECO_DIR),run RUN_SCRIPT=$(RTOP_HOOKS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco,$(TOP_HOOKS)/layout.mk,$(TOP_LAYOUT_CORES))
-	$(call rtop_run,$(RTOP_ECO_DIR),run RUN_SCRIPT=$(RTOP_HOOKS)/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply,$(TOP_HOOKS)/layout.mk,$(TOP_LAYOUT_CORES))
+	$(call rtop_run,$(RTOP_ECO_DIR),run RUN_SCRIPT=$(RTOP_HOOKS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco,$(TOP_HOOKS)/layout.mk,$(RTOP_LAYOUT_CORES))
+	$(call rtop_run,$(RTOP_ECO_DIR),run RUN_SCRIPT=$(RTOP_HOOKS)/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply,$(TOP_HOOKS)/layout.mk,$(RTOP_LAYOUT_CORES))
 	touch $@
 
 $(RTOP_TRIM_DIR)/trim.done: $(RTOP_ECO_DIR)/eco.done | $(RTOP_HOOKS_DIR)/hooks.done
 	$(call top_seed,$(RTOP_ECO_DIR),$(RTOP_TRIM_DIR),5_eco.odb 5_eco.sdc)
-	$(call rtop_run,$(RTOP_TRIM_DIR),run RUN_SCRIPT=$(RTOP_HOOKS)/eco_trim.tcl RUN_LOG_NAME_STEM=5_6_trim,$(TOP_HOOKS)/layout.mk,$(TOP_LAYOUT_CORES))
-	$(call rtop_run,$(RTOP_TRIM_DIR),run RUN_SCRIPT=$(RTOP_HOOKS)/eco_swap.tcl RUN_LOG_NAME_STEM=5_7_swap,$(TOP_HOOKS)/layout.mk,$(TOP_LAYOUT_CORES))
+	$(call rtop_run,$(RTOP_TRIM_DIR),run RUN_SCRIPT=$(RTOP_HOOKS)/eco_trim.tcl RUN_LOG_NAME_STEM=5_6_trim,$(TOP_HOOKS)/layout.mk,$(RTOP_LAYOUT_CORES))
+	$(call rtop_run,$(RTOP_TRIM_DIR),run RUN_SCRIPT=$(RTOP_HOOKS)/eco_swap.tcl RUN_LOG_NAME_STEM=5_7_swap,$(TOP_HOOKS)/layout.mk,$(RTOP_LAYOUT_CORES))
 	touch $@
 
 $(RTOP_FINAL_DIR)/final.done: $(RTOP_TRIM_DIR)/trim.done | $(RTOP_HOOKS_DIR)/hooks.done
@@ -338,7 +340,7 @@ $(RTOP_FINAL_DIR)/final.done: $(RTOP_TRIM_DIR)/trim.done | $(RTOP_HOOKS_DIR)/hoo
 	mkdir -p $(RTOP_FINAL_DIR)/$(TOP_RESULTS)
 	cp $(RTOP_TRIM_DIR)/$(TOP_RESULTS)/5_trim.odb $(RTOP_FINAL_DIR)/$(TOP_RESULTS)/5_route.odb
 	cp $(RTOP_TRIM_DIR)/$(TOP_RESULTS)/5_trim.sdc $(RTOP_FINAL_DIR)/$(TOP_RESULTS)/5_route.sdc
-	$(call rtop_run,$(RTOP_FINAL_DIR),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,$(TOP_HOOKS)/layout.mk,$(TOP_LAYOUT_CORES))
+	$(call rtop_run,$(RTOP_FINAL_DIR),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,$(TOP_HOOKS)/layout.mk,$(RTOP_LAYOUT_CORES))
 	touch $@
 
 .PHONY: top-reduced-floorplan top-reduced-place top-reduced-cts top-reduced-global-route top-reduced-route \
@@ -380,7 +382,7 @@ RTOP_PROBE_REPORTS := $(RTOP_PROBE_DIR)/reports/asap7/pessac_alp/base
 top-reduced-congestion-probe: $(RTOP_CTS_DIR)/cts.done | $(RTOP_HOOKS_DIR)/hooks.done
 	$(call top_seed,$(RTOP_CTS_DIR),$(RTOP_PROBE_DIR),4_cts.odb 4_cts.sdc)
 	export QT_QPA_PLATFORM=offscreen; $(call rtop_run,$(RTOP_PROBE_DIR),run OR_ARGS=-gui \
-	  RUN_SCRIPT=$(TOP_ROOT)/scripts/congestion_probe.tcl RUN_LOG_NAME_STEM=5_0_probe,,$(TOP_LAYOUT_CORES))
+	  RUN_SCRIPT=$(TOP_ROOT)/scripts/congestion_probe.tcl RUN_LOG_NAME_STEM=5_0_probe,,$(RTOP_LAYOUT_CORES))
 	$(TOP_PYTHON) $(TOP_ROOT)/scripts/congestion_zones.py $(RTOP_PROBE_REPORTS)/congestion_probe_plan.txt \
 	  $(RTOP_PROBE_REPORTS)/congestion_probe.rpt $(RTOP_PROBE_REPORTS)/congestion_probe_nets.txt \
 	  > $(RTOP_PROBE_REPORTS)/congestion_probe_zones.txt
@@ -403,10 +405,10 @@ top-reduced-grt-paths: $(RTOP_ROUTE_DIR)/global_route.done | $(RTOP_HOOKS_DIR)/h
 	  { echo "no base global route in $(RTOP_PATHS_BASE): make top-global-route first"; exit 1; }
 	$(call top_seed,$(RTOP_ROUTE_DIR),$(RTOP_PATHS_DIR)/reduced,5_1_grt.odb 5_1_grt.sdc)
 	$(call rtop_run,$(RTOP_PATHS_DIR)/reduced,run RUN_SCRIPT=$(TOP_ROOT)/scripts/grt_paths.tcl \
-	  RUN_LOG_NAME_STEM=grt_paths,,$(TOP_LAYOUT_CORES))
+	  RUN_LOG_NAME_STEM=grt_paths,,$(RTOP_LAYOUT_CORES))
 	$(call top_seed,$(RTOP_PATHS_BASE),$(RTOP_PATHS_DIR)/base,5_1_grt.odb 5_1_grt.sdc)
 	$(call top_run,$(RTOP_PATHS_DIR)/base,run RUN_SCRIPT=$(TOP_ROOT)/scripts/grt_paths.tcl RUN_LOG_NAME_STEM=grt_paths \
-	  GRT_PATHS_ENDPOINTS=$(call rtop_paths_reports,$(RTOP_PATHS_DIR)/reduced)/endpoints.txt,,$(TOP_LAYOUT_CORES))
+	  GRT_PATHS_ENDPOINTS=$(call rtop_paths_reports,$(RTOP_PATHS_DIR)/reduced)/endpoints.txt,,$(RTOP_LAYOUT_CORES))
 	$(TOP_PYTHON) $(TOP_ROOT)/scripts/grt_paths.py reduced=$(call rtop_paths_reports,$(RTOP_PATHS_DIR)/reduced) \
 	  base=$(call rtop_paths_reports,$(RTOP_PATHS_DIR)/base) > $(RTOP_PATHS_DIR)/grt_paths.txt
 	cat $(RTOP_PATHS_DIR)/grt_paths.txt
@@ -425,7 +427,7 @@ top-reduced-route-trace: $(RTOP_CTS_DIR)/cts.done | $(RTOP_HOOKS_DIR)/hooks.done
 	awk 'NR > 1 { print $$2 }' $(RTOP_TRACE_PATHS)/wire_length.txt > $(RTOP_TRACE_DIR)/trace_nets.txt
 	export QT_QPA_PLATFORM=offscreen; $(call rtop_run,$(RTOP_TRACE_DIR),run OR_ARGS=-gui \
 	  RUN_SCRIPT=$(TOP_ROOT)/scripts/route_trace.tcl RUN_LOG_NAME_STEM=5_1_grt \
-	  TRACE_ENDPOINTS=$(RTOP_TRACE_PATHS)/endpoints.txt TRACE_NETS=$(RTOP_TRACE_DIR)/trace_nets.txt,,$(TOP_LAYOUT_CORES))
+	  TRACE_ENDPOINTS=$(RTOP_TRACE_PATHS)/endpoints.txt TRACE_NETS=$(RTOP_TRACE_DIR)/trace_nets.txt,,$(RTOP_LAYOUT_CORES))
 	grep '^Trace' $(RTOP_TRACE_DIR)/logs/asap7/pessac_alp/base/5_1_grt.log
 
 # ==============================================================================
