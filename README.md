@@ -16,7 +16,7 @@ evaluator and one wave slice.
 
 ![Routed pessac_alp: M4 green, M6 purple, M7 cyan](doc/images/pessac_alp_routed.png)
 
-The first picture shows the routed partition of run `final-08acdc7c3e7a`
+The first picture shows the routed partition of run `final-46649bdb5945`
 (76 x 190 um, pins on the south edge), drawn from its GDS by
 `scripts/gds_picture.py`. The second shows the top placed on the
 partition's tree-stage views in run `place-71965ee9f839`: two rows of four
@@ -31,47 +31,48 @@ M7 straps stand every 10.8 um.
 
 The partition is signed off and the top is not. The table below gives the
 specification's targets against what has been measured, with the run that
-measured each. RTL figures are from commit 1095251 and later. The
-partition's figures are from its layout `final-08acdc7c3e7a` (flow of
-commit c854af9) and its sign-off on commit 679b928, in the record of the
-second closure round. The top's figures are from its layout
-`final-00f39008557f`, built on that partition by the present flow (stages
-`route-b1c045a2a292`, flow of commit 603712e; the ECO stage
-`eco-992a2f783d3e` and the trim stage `trim-102a341aa158`, flow of commit
-3699cc0), and its full sign-off, in the record of the seventh closure
-round. Figures named with `final-6a4463c6851d` are from the third round's
-layout. The reduced partition's figures are from its layout
-`final-53b2c0612445` and its sign-off, in the record of the sixth closure
-round; the reduced top's are from the seventh round's record.
+measured each. The RTL last changed at commit 25e95e6, in the evaluator's
+handling of infinities and NaNs, and the bench, coverage and mutant figures
+are of that RTL. The partition's figures are from its layout
+`final-46649bdb5945`, built from synthesis on that RTL by the flow of
+commit c854af9, and its sign-off at commit 4f0bf07 (record: evaluator
+specials, every level laid again). The top's figures are of the RTL
+before commit 25e95e6: from its layout `final-00f39008557f` (seventh
+closure round, full sign-off) and, where the row names it,
+`final-b9c3fd89cf03` (eighth closure round, `--only` sign-off runs).
+Figures named with `final-6a4463c6851d` are from the third round's layout.
+The reduced partition's figures are from its layout `final-53b2c0612445`
+and its sign-off, in the record of the sixth closure round; the reduced
+top's are from the seventh and eighth rounds' records. The top and both
+reduced levels are being laid out again on the new partition; the record
+of this round gives how far each got.
 
 The eighth round (record: top closure, eighth round) rebuilt the top and
 the reduced top from their clock tree stages at commit 5fe0210: leaf
 buffers at their sinks' centre, the ECO's column branches balanced again on
 extracted parasitics, port registers ahead of the mean delayed, crossing
-drivers upsized from 200 ps. On the new top `final-b9c3fd89cf03`, an
-`--only` sign-off run of slack, clocks, electrical, levels and power gives
+drivers upsized from 200 ps. On that top, `final-b9c3fd89cf03`, an
+`--only` sign-off run of slack, clocks, electrical, levels and power gave
 setup +18.6 ps and clocks, levels and power passing, with hold -18.5 ps on
 20 `setup_data` endpoints and 33 slew pins open (not met). The reduced top
-`final-1fc59e7d3733` gives setup +6.0 ps, clocks and electrical passing,
-and hold -4.7 ps on 2 endpoints (not met). Neither has a full sign-off run,
-flat timing or netlist simulations yet; the rows below that name
-`final-00f39008557f` are the seventh round's and stand for that layout.
-The routed top picture above is of `final-b9c3fd89cf03`.
+`final-1fc59e7d3733` gave setup +6.0 ps, clocks and electrical passing,
+and hold -4.7 ps on 2 endpoints (not met). The routed top picture above is
+of `final-b9c3fd89cf03`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Wave rate, throughput workload | 18 cycles or less | 18.00 cycles a wave (met) | bench `+test=workload` |
 | Wave issue to first attribute beat at the pins | 5 cycles or less | 5 cycles, worst case in each of the 12 runs, a lower bound where a header queued in the slices; a scratch probe of the internal issue found 6 and 7 cycles for two waves issued just after a `wave_ready` stall (not met after a stall) | `make bench`, `FIGURE wave_issue_cycles` |
-| Bench | every run passes | 12 of 12 runs pass | `make bench`, commit 1095251 and later |
-| Coverage, partition | 90% of lines and branches | 99.5% of lines, 96.2% of branches | partition sign-off of `final-08acdc7c3e7a`, commit 679b928 |
-| Coverage, top | 90% of lines and branches | 99.6% of lines, 97.6% of branches | `signoff run --only coverage` in `make ci`, commit b395fbc |
+| Bench | every run passes | 12 of 12 runs pass | `make bench`, commit 25e95e6 and later |
+| Coverage, partition | 90% of lines and branches | 100% of lines, 97.1% of branches | partition sign-off of `final-46649bdb5945`, commit 4f0bf07 |
+| Coverage, top | 90% of lines and branches | 99.8% of lines, 97.8% of branches | `signoff run --only lock,design,bench,coverage,mutants`, commit 25e95e6 |
 | Mutants, top | 26 of 30, and 14 of 20 in control | 29 of 30, 20 of 20 | same run |
-| Mutants, partition | 26 of 30, and 14 of 20 in control | 30 of 30, 19 of 20 | partition sign-off of `final-08acdc7c3e7a` |
-| Core clock, partition, slow corner | 1.176 ns, WNS within 59 ps at placement, 0 at sign-off | +21.0 ps at sign-off (met) | partition sign-off of `final-08acdc7c3e7a`, commit 679b928 |
+| Mutants, partition | 26 of 30, and 14 of 20 in control | 30 of 30, 19 of 20 | partition sign-off of `final-46649bdb5945` |
+| Core clock, partition, slow corner | 1.176 ns, WNS within 59 ps at placement, 0 at sign-off | +86.6 ps at placement, +13.8 ps at sign-off (met) | `place-9c9907599d28`; partition sign-off of `final-46649bdb5945`, commit 4f0bf07 |
 | Core clock, top, slow corner | as above | -2.0 ps at global route after repair; -61.7 ps routed and extracted; +9.9 ps after the ECO stage's routed edits and in the final report; -8.8 ps at sign-off on one path, `wave_ready` to `u_part7/slice_ready`, whose port budget counts from another register at sign-off (not met); flat timing -39.4 ps at `u_part7`'s gate enable behind `slice_ready` (not met flat) | `route-b1c045a2a292`; `eco-992a2f783d3e`; `final-00f39008557f` and its sign-off; `make flat-timing` on it |
 | Hold at the fast corner | met | partition +7.5 ps at sign-off; top +10.0 ps in the final report and at sign-off (met); flat timing +7.5 ps at the fast corner and +24.0 ps at the slow corner in both modes | partition sign-off; `final-00f39008557f` and its sign-off; `make flat-timing` on it |
 | SLVT share | 28% of cells at most | partition 19.6% routed; top's own cells 24.1% and whole block 20.2% (met); reduced partition 19.8% | `make part-final-check` on `final-08acdc7c3e7a`; `make top-final-check` on `final-00f39008557f`; `make part-reduced-final-check` |
-| Partition utilization | 50% | 49.5% routed, with 3,411 hold buffers, core 74.304 x 187.92 um | `make part-final-check` on `final-08acdc7c3e7a` |
+| Partition utilization | 50% | 49.4% routed, core 74.304 x 187.92 um | `make part-final-check` on `final-46649bdb5945` |
 | Channels between partitions | 10 um at most | 5.184 um, checked by `scripts/check_floorplan.py` | `make top-floorplan-ci` |
 | Top routing congestion (review R7) | no overflow | overflow 0 at global route after repair, all 1,376 wires that cross a partition row straight on M7 (`make top-crossings`), detailed route ends with 0 violations, the ECO stage's full route too, and every routing item passes at sign-off (met) | `route-b1c045a2a292`; `eco-992a2f783d3e`; sign-off of `final-00f39008557f` |
 | Scan chains | every flop but the synchronizers' first stages and the reset synchronizers' asynchronously reset second stages on a chain | partition: 2 chains of 3,193 flops, which shift in the routed netlist; top: 9 chains, each partition's two chains connected as the RTL connects them and then the top's flops, restitched by clock leaf, which shift in the routed netlist | `make part-scan-sim` on `final-08acdc7c3e7a`, `make top-scan-sim` on `final-00f39008557f` (`make netlist-sims`, seventh round) |
@@ -81,7 +82,7 @@ The routed top picture above is of `final-b9c3fd89cf03`.
 | Constraints of both levels | the specification's budgets | `signoff run --early` passes (SIGNOFF PARTIAL, no failure) on both levels | `make ci` |
 | Static IR drop | 3% per rail, partition's share 1% | partition 0.29% VDD, 0.27% VSS; top: IR drop passes at sign-off against its 2% share (met) | partition sign-off of `final-08acdc7c3e7a`; sign-off of `final-00f39008557f` |
 | Reduced outline | passes sign-off | reduced partition: SIGNOFF PASS, 29 checks pass, among them the frozen logic, the reduced die area (13,467 um2), setup +11.1 ps, hold +5.9 ps, power 19.08 mW; 53.1% utilization and 783 pins unchanged against the base (`make part-reduced-final-check`, `make part-pins-reduced`) (met). The reduced top is routed to a final layout on its views, setup -55.2 ps and hold -9.6 ps in its final report, the setup misses all on the partitions' `slice_ready`; no sign-off run (not met) | reduced partition `final-53b2c0612445` and its sign-off with `--record` (record: top closure, sixth round); reduced top `final-7f9fb9bddfd8` (record: top closure, seventh round) |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass, among them the base outline's die area, 14,452 um2, setup +21.0 ps, hold +7.5 ps, power 18.98 mW (met) | sign-off of `final-08acdc7c3e7a`, commit 679b928 (record: top closure, second round); the same layout rebuilt by `make part-final` on a new machine and signed off again at commit 09d66ea and at commit 6d4f60b with the same verdict and figures |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass, among them the base outline's die area, 14,452 um2, setup +13.8 ps, hold +8.4 ps, power 18.92 mW, IR drop 0.46% (met) | sign-off of `final-46649bdb5945` with `--record`, commit 4f0bf07 (record: evaluator specials, every level laid again) |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL in a full run: 25 checks pass, DRC, LVS, routing, IR drop, gate-level simulation and equivalence among them (hold +10.0 ps); failed: slack (setup -8.8 ps), clocks (clock slew up to 113 ps at the typical corner on 24 clock pins, against 60 ps; the port skew of `u_regs/u_core/idle_timeout[3]`, 62.4 ps against 58.8 ps) and levels (the partition's GDS, rebuilt on this machine, had no sign-off run of its own yet; after the partition's run, levels and power pass in an `--only` run with 169.06 mW); electrical open on 7 slew pins up to 0.3234 ns (not met) | full sign-off of `final-00f39008557f` with `--record`, flow of commit 3699cc0 (record: top closure, seventh round) |
 
 Both levels are routed in detail. The top is timed on the partition's
