@@ -28,6 +28,20 @@
  
  # Port budgets against the built tree
  set ::clock_tree_built 1
+@@ -326,6 +329,13 @@
+   utl::info FLW 924 [format "%s: %.1f ps of setup after its delay buffers" $name $slack]
+ }
+ 
++# Nets of over 64 loads are split here and by the later repairs. In the
++# reduced outline a net of the slice queue with 126 loads on one CKINVDCx20
++# read 0.43 ns of slew routed, which the estimates of placement and global
++# route did not show. The limit stays in the flow's SDC only.
++set_max_fanout 64 [current_design]
++repair_design -verbose
++
+ # Hold repair gets the HB delay cells, which the platform's *xp* pattern
+ # bars. With buffers alone it stalled on endpoints that need more than one,
+ # and had placed over 5,000 without closing hold.
 --- a/flow/common/scan.tcl
 +++ b/flow/common/scan.tcl
 @@ -281,3 +281,104 @@
