@@ -1,6 +1,6 @@
-=====================================================
+======================================================
 Run record: evaluator specials, every level laid again
-=====================================================
+======================================================
 
 Commit 25e95e6 changes the evaluator's adder, multiplier and reciprocal, so
 that an operand with an exponent field of 255 gives the IEEE 754 result
@@ -83,3 +83,135 @@ gives SIGNOFF PASS, 28 checks:
 The partition's views for the top were written from this layout
 (``make part-views``); the slow view's mean register arrival is 274.9 ps
 (269.3 ps before).
+
+3. Partition, reduced outline
+=============================
+
+``make part-reduced-final`` on the new netlist (``place-c06c8f8a47b3``,
+``cts-67fcb1f9d611``, ``route-d449fdcdc04e``, ``final-da02ec1b8ecf``)
+routed with 0 violations and a final worst slack of +13.7 ps. Its sign-off
+run (``signoff run signoff/alp_part-reduced.toml -j 2``) was stopped once
+electrical had failed, with the frozen comparison, slack, LVS, equivalence,
+routing and IR drop passed:
+
+.. code-block:: none
+
+   FAIL  electrical   7 of 13 items passed, 1748 s
+         fail slew/func/SS: 69 pins over; worst u_slice/u_queue/_09302_/B 0.3946 ns (at most 0.32)
+         fail slew/func/FF: 77 pins over; worst u_slice/u_queue/_09302_/B 0.432 ns (at most 0.32)
+
+A scratch OpenROAD session on both final databases read the net behind
+those pins. In the reduced layout it is one net of 126 loads, spread over
+30 um of the slice queue, on a single ``CKINVDCx20`` from synthesis. In the
+base layout the placement's repair had split the same loads behind a
+``BUFx5`` (69 loads on the net of ``_09302_/B``), so the base passes. The
+estimates of placement and global route saw no slew miss in the reduced
+outline, so neither repair split it there.
+
+The reduced outline's tree stage now sets a fanout limit of 64 and runs
+``repair_design`` before the hold repair (hunk in
+``eco/alp_part-reduced.patch``; the base's hooks are unchanged). In the new
+tree stage ``cts-d16877dd4c0b`` it found 32 fanout violations and placed
+72 buffers on 33 nets. The limit lives in the flow's SDC only; sign-off
+reads the project's constraints.
+
+4. Top, base outline
+====================
+
+``make top-route`` and ``make top-final`` at commit 8c5aabf on the new
+partition's views (flow of commit 5fe0210 for every top stage):
+
+.. code-block:: none
+
+   stage                 folder               seconds  setup / hold (ps)  notes
+   synthesis             synth-f67182346741        85
+   placement             place-bb10371525bf       231
+   clock tree            cts-27227cea8da4         593  -22.0 / +9.9
+   global route          route-f51a15be86aa       782  +2.1 / -3.7        overflow 0, after repair
+   detailed route        route-f51a15be86aa     2,684                     0 violations
+   ECO search            eco-be833a16367f         206  +36.0 / +10.0      from -57.2 / -23.9
+   ECO apply, full route eco-be833a16367f       3,411
+   trim                  trim-f6279a0feb20        166  -9.2 / -2.1        23 slew pins
+   final                 final-29a6c88c4f1e       352
+
+The ECO search removed delay buffers from six column branches on the
+extracted parasitics (gates1 three, deep2 two, regs0, regs1, regs2 and
+gates2 one each; regs1 stood 35.9 ps late, gates1 53.5 ps), upsized 360
+crossing drivers and left no port register more than 45 ps ahead of the
+mean. As in the eighth round, the apply session's full route took back
+what the search had won on the crossings: the search read +36.0 ps and the
+trim stage -9.2 ps, on the path from ``wave_ready`` to
+``u_part0/slice_ready``:
+
+.. code-block:: none
+
+   645.0 1319.5 v input external delay
+    20.5 1345.0 v input415/Y (BUFx12f_ASAP7_75t_SL)
+   104.3 1449.3 v port_repeater_13742868/Y (BUFx12f_ASAP7_75t_SL)
+    23.3 1472.7 v load_slew7165/Y (BUFx16f_ASAP7_75t_SL)
+   114.2 1586.8 v rebuffer11642/Y (BUFx10_ASAP7_75t_SL)
+    14.8 1601.6 v u_part0/slice_ready (alp_part)
+    -9.2   slack (VIOLATED)
+
+Every cell of the path is already SLVT, so the trim's flavour swaps could
+not reach it. ``make top-final-check`` passes (SLVT 24.2% of the top's
+cells, 20.3% of the block).
+
+5. Top sign-off, flat timing and netlist simulations
+====================================================
+
+``signoff run signoff/pessac_alp.toml -j 6 --record`` on
+``final-29a6c88c4f1e``. When this record was written, 26 checks had ended
+and DRC was still running (it took about 87 minutes in the seventh round),
+so the run has no verdict here and its figures were not recorded:
+
+.. code-block:: none
+
+   PASS   lock size placement design structure grid equiv macros crossings parasitics
+          corners coverage rtl bench power exceptions constrained sdc lvs routing gatesim
+          ir mutants                                           (23 checks)
+   FAIL   slack    setup/func/SS -12.9 ps, wave_ready to u_part0/slice_ready, 1 endpoint
+                   hold/func/FF and hold/shift/FF -2.4 ps, quad_data[12] to
+                   u_packer/g_entry[0].data[12], 1 endpoint
+   FAIL   clocks   slew/func/TT and slew/shift/TT 60.96 ps (at most 60),
+                   u_alloc/g_entry[63].slot[3] clock pin, 1 of 6,214 pins
+   OPEN   electrical  23 pins over 0.32 ns at SS, worst port_repeater_1481642/A 0.3351 ns;
+                   2 at TT and 1 at FF
+
+Against the eighth round's layout ``final-b9c3fd89cf03`` (``--only``
+runs), the hold misses on ``setup_data`` are gone (-18.5 ps on 20
+endpoints then, the slow corner's hold now meets), and the slew pins fell
+from 33 (0.4112 ns) to 23 (0.3351 ns); setup went from +18.6 to -12.9 ps
+and one clock pin went over the typical corner's slew limit.
+
+``make flat-timing FLAT_THREADS=2`` fails, as it must on a negative slack:
+
+.. code-block:: none
+
+   corner  mode   setup flat  setup top  hold flat  hold top  flat    budget margin
+   slow    func   -25.3       -12.9      3.3        3.3       missed  59.0
+   slow    shift  810.8       810.8      3.3        3.3       met     59.0
+   fast    func   125.1       135.7      -2.4       -2.4      missed  3.4
+   fast    shift  981.5       981.5      -2.4       -2.4      missed  3.4
+
+``make netlist-sims`` passes on both levels: the partition's two chains of
+3,202 flops and the top's nine chains (57,435 flops) shift in the routed
+netlists, no control output is unknown after reset, and both self-tests
+report their planted faults. ``make top-crossings`` passes (1,038 and 338
+crossing nets straight over the rows on M7).
+
+6. What is left
+===============
+
+- The top's three failing items and its electrical pins, each in the
+  pending list. The setup path and the slew pins are both row crossings
+  that the ECO's full route lengthens after the search has judged them on
+  the route stage's wires; the search's margins do not cover that change.
+  The hold endpoint and the clock pin are within 2.4 ps and 1 ps of their
+  limits. None of them was read further in this round.
+- The top's DRC and the rest of its sign-off run, which did not end before
+  this record was written.
+- The reduced partition's second layout (``final-bcb739fa471d``, tree
+  stage with the fanout limit), its sign-off and the reduced top on its
+  views: started, not finished in this round.
+- Hand-off folders and the release wait for signed-off tops.

@@ -112,11 +112,24 @@ and the scratch runs of the closure round, which are read before it.
    pessac_alp tree, rd 8     clock tree    -19.9   -33.9       +9.9   \-        \-   \-          top closure, eighth round
    pessac_alp GR, rd 8       global route  -16.2   -16.2       -4.7   0         \-   \-          top closure, eighth round
    pessac_alp routed, rd 8   detail route  \-      \-          \-     \-        0    \-          top closure, eighth round
-   pessac_alp ECO srch, rd 8 ECO           +30.6   0           +10.0  \-        \-   \-          top closure, eighth round
+   pessac_alp ECO, rd 8      ECO           +30.6   0           +10.0  \-        \-   \-          top closure, eighth round
    pessac_alp final, rd 8    final         +5.7    0           -5.2   \-        0    \-          top closure, eighth round
    pessac_alp checks, rd 8   sign-off      +18.6   \-          -18.5  \-        \-   \-          top closure, eighth round
    pessac_alp red. tree 6    clock tree    -20.9   -44.2       +9.9   \-        \-   \-          top closure, eighth round
    pessac_alp red. GR 6      global route  +2.6    0           -6.2   0         \-   \-          top closure, eighth round
    pessac_alp red. final 6   final         +5.5    0           -8.0   \-        0    \-          top closure, eighth round
    pessac_alp red. checks 6  sign-off      +6.0    \-          -4.7   \-        \-   \-          top closure, eighth round
+   alp_part place, rd 9      placement     +86.6   0           \-     \-        \-   \-          evaluator specials, every level laid again
+   alp_part GR, rd 9         global route  +8.1    0           \-     0         \-   \-          evaluator specials, every level laid again
+   alp_part final, rd 9      final         +15.1   0           \-     \-        0    \-          evaluator specials, every level laid again
+   alp_part sign-off 5       sign-off      +13.8   0           +8.4   \-        0    5,431.3     evaluator specials, every level laid again
+   alp_part red. final 7     final         +13.7   \-          \-     \-        0    \-          evaluator specials, every level laid again
+   alp_part red. checks 7    sign-off      \-      \-          \-     \-        \-   \-          evaluator specials, every level laid again
+   pessac_alp tree, rd 9     clock tree    -22.0   -43.9       +9.9   \-        \-   \-          evaluator specials, every level laid again
+   pessac_alp GR, rd 9       global route  +2.1    0           -3.7   0         \-   \-          evaluator specials, every level laid again
+   pessac_alp routed, rd 9   detail route  \-      \-          \-     \-        0    \-          evaluator specials, every level laid again
+   pessac_alp ECO, rd 9      ECO           +36.0   0           +10.0  \-        \-   \-          evaluator specials, every level laid again
+   pessac_alp final, rd 9    final         -9.2    -9.2        -2.1   \-        0    \-          evaluator specials, every level laid again
+   pessac_alp flat, rd 9     flat timing   -25.3   -57.3       -2.4   \-        \-   \-          evaluator specials, every level laid again
+   pessac_alp checks, rd 9   sign-off      -12.9   \-          -2.4   \-        \-   \-          evaluator specials, every level laid again
    ========================  ============  ======  ==========  =====  ========  ===  ==========  ====================================

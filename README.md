@@ -69,18 +69,18 @@ of `final-b9c3fd89cf03`.
 | Mutants, top | 26 of 30, and 14 of 20 in control | 29 of 30, 20 of 20 | same run |
 | Mutants, partition | 26 of 30, and 14 of 20 in control | 30 of 30, 19 of 20 | partition sign-off of `final-46649bdb5945` |
 | Core clock, partition, slow corner | 1.176 ns, WNS within 59 ps at placement, 0 at sign-off | +86.6 ps at placement, +13.8 ps at sign-off (met) | `place-9c9907599d28`; partition sign-off of `final-46649bdb5945`, commit 4f0bf07 |
-| Core clock, top, slow corner | as above | -2.0 ps at global route after repair; -61.7 ps routed and extracted; +9.9 ps after the ECO stage's routed edits and in the final report; -8.8 ps at sign-off on one path, `wave_ready` to `u_part7/slice_ready`, whose port budget counts from another register at sign-off (not met); flat timing -39.4 ps at `u_part7`'s gate enable behind `slice_ready` (not met flat) | `route-b1c045a2a292`; `eco-992a2f783d3e`; `final-00f39008557f` and its sign-off; `make flat-timing` on it |
-| Hold at the fast corner | met | partition +7.5 ps at sign-off; top +10.0 ps in the final report and at sign-off (met); flat timing +7.5 ps at the fast corner and +24.0 ps at the slow corner in both modes | partition sign-off; `final-00f39008557f` and its sign-off; `make flat-timing` on it |
-| SLVT share | 28% of cells at most | partition 19.6% routed; top's own cells 24.1% and whole block 20.2% (met); reduced partition 19.8% | `make part-final-check` on `final-08acdc7c3e7a`; `make top-final-check` on `final-00f39008557f`; `make part-reduced-final-check` |
+| Core clock, top, slow corner | as above | +2.1 ps at global route after repair; +36.0 ps in the ECO search, -9.2 ps after its full route and in the final report; -12.9 ps at sign-off on one path, `wave_ready` to `u_part0/slice_ready` (not met); flat timing -25.3 ps at `u_part0`'s gate enable behind `slice_ready` (not met flat) | `route-f51a15be86aa`; `eco-be833a16367f`; `final-29a6c88c4f1e` and its sign-off; `make flat-timing` on it |
+| Hold at the fast corner | met | partition +8.4 ps at sign-off (met); top -2.4 ps at sign-off and flat on one endpoint, `quad_data[12]` to `u_packer/g_entry[0].data[12]` (not met); the slow corner's hold meets at sign-off | partition sign-off of `final-46649bdb5945`; sign-off of `final-29a6c88c4f1e`; `make flat-timing` on it |
+| SLVT share | 28% of cells at most | partition 19.8% routed; top's own cells 24.2% and whole block 20.3% (met) | `make part-final-check` on `final-46649bdb5945`; `make top-final-check` on `final-29a6c88c4f1e` |
 | Partition utilization | 50% | 49.4% routed, core 74.304 x 187.92 um | `make part-final-check` on `final-46649bdb5945` |
 | Channels between partitions | 10 um at most | 5.184 um, checked by `scripts/check_floorplan.py` | `make top-floorplan-ci` |
-| Top routing congestion (review R7) | no overflow | overflow 0 at global route after repair, all 1,376 wires that cross a partition row straight on M7 (`make top-crossings`), detailed route ends with 0 violations, the ECO stage's full route too, and every routing item passes at sign-off (met) | `route-b1c045a2a292`; `eco-992a2f783d3e`; sign-off of `final-00f39008557f` |
-| Scan chains | every flop but the synchronizers' first stages and the reset synchronizers' asynchronously reset second stages on a chain | partition: 2 chains of 3,193 flops, which shift in the routed netlist; top: 9 chains, each partition's two chains connected as the RTL connects them and then the top's flops, restitched by clock leaf, which shift in the routed netlist | `make part-scan-sim` on `final-08acdc7c3e7a`, `make top-scan-sim` on `final-00f39008557f` (`make netlist-sims`, seventh round) |
+| Top routing congestion (review R7) | no overflow | overflow 0 at global route after repair, all 1,376 wires that cross a partition row straight on M7 (`make top-crossings`), detailed route ends with 0 violations, and every routing item passes at sign-off (met) | `route-f51a15be86aa`; sign-off of `final-29a6c88c4f1e` |
+| Scan chains | every flop but the synchronizers' first stages and the reset synchronizers' asynchronously reset second stages on a chain | partition: 2 chains of 3,202 flops, which shift in the routed netlist; top: 9 chains, each partition's two chains connected as the RTL connects them and then the top's flops, restitched by clock leaf, 57,435 flops, which shift in the routed netlist | `make netlist-sims` on `final-46649bdb5945` and `final-29a6c88c4f1e` |
 | No unknown control output after reset | four-state simulation | passes on the routed partition and the routed top | `make part-xprop-sim` and `make top-xprop-sim`, same runs |
 | Partition cells | about 22,000 | 30,242 at placement, interval 12 | `place-9b15bb9f532d` |
-| Top cells | about 16,000 | 37,079 at placement, with port buffers and repeaters; 40,382 routed without fill and taps | `place-9e23ed954229`; `make top-final-check` on `final-00f39008557f` |
+| Top cells | about 16,000 | 40,621 routed without fill and taps, with port buffers, repeaters and hold buffers | `make top-final-check` on `final-29a6c88c4f1e` |
 | Constraints of both levels | the specification's budgets | `signoff run --early` passes (SIGNOFF PARTIAL, no failure) on both levels | `make ci` |
-| Static IR drop | 3% per rail, partition's share 1% | partition 0.29% VDD, 0.27% VSS; top: IR drop passes at sign-off against its 2% share (met) | partition sign-off of `final-08acdc7c3e7a`; sign-off of `final-00f39008557f` |
+| Static IR drop | 3% per rail, partition's share 1% | partition 0.46% on its worse rail; top: IR drop passes at sign-off against its 2% share (met) | partition sign-off of `final-46649bdb5945`; sign-off of `final-29a6c88c4f1e` |
 | Reduced outline | passes sign-off | reduced partition: SIGNOFF PASS, 29 checks pass, among them the frozen logic, the reduced die area (13,467 um2), setup +11.1 ps, hold +5.9 ps, power 19.08 mW; 53.1% utilization and 783 pins unchanged against the base (`make part-reduced-final-check`, `make part-pins-reduced`) (met). The reduced top is routed to a final layout on its views, setup -55.2 ps and hold -9.6 ps in its final report, the setup misses all on the partitions' `slice_ready`; no sign-off run (not met) | reduced partition `final-53b2c0612445` and its sign-off with `--record` (record: top closure, sixth round); reduced top `final-7f9fb9bddfd8` (record: top closure, seventh round) |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass, among them the base outline's die area, 14,452 um2, setup +13.8 ps, hold +8.4 ps, power 18.92 mW, IR drop 0.46% (met) | sign-off of `final-46649bdb5945` with `--record`, commit 4f0bf07 (record: evaluator specials, every level laid again) |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL in a full run: 25 checks pass, DRC, LVS, routing, IR drop, gate-level simulation and equivalence among them (hold +10.0 ps); failed: slack (setup -8.8 ps), clocks (clock slew up to 113 ps at the typical corner on 24 clock pins, against 60 ps; the port skew of `u_regs/u_core/idle_timeout[3]`, 62.4 ps against 58.8 ps) and levels (the partition's GDS, rebuilt on this machine, had no sign-off run of its own yet; after the partition's run, levels and power pass in an `--only` run with 169.06 mW); electrical open on 7 slew pins up to 0.3234 ns (not met) | full sign-off of `final-00f39008557f` with `--record`, flow of commit 3699cc0 (record: top closure, seventh round) |
@@ -125,23 +125,18 @@ The partition's core is 49.5% used in its routed layout
 
 ### Known misses and weaknesses
 
-- The top is not signed off. The present flow's layout
-  `final-00f39008557f` fails its sign-off on four items (record: top
-  closure, seventh round): setup -8.8 ps on the path from `wave_ready` to
-  `u_part7/slice_ready`, because the flow's sessions, which hold two
-  corners, take the port budgets from another register than sign-off's
-  one-corner sessions (18.8 ps apart); the slew of 7 far ends of row
-  crossings at up to 0.3234 ns, where the ECO stage's full route put
-  neighbouring crossings on adjacent M7 tracks; clock slew at the typical
-  corner of up to 113 ps on 24 clock pins of the gated branches
-  (`clknet_2_2__leaf_core_clk_gates1_clk` drives its clock gates with
-  about 150 ps at the slow corner); and the port skew of
-  `u_regs/u_core/idle_timeout[3]`, clocked 62.4 ps before the port
-  registers' mean against 58.8 ps allowed. The ECO stage now repairs setup
-  to a 25 ps margin and upsizes crossing drivers from 260 ps; that version
-  has not completed a run. Double M7 spacing on the crossings in the ECO's
-  full route made its first pass about four times slower and was taken
-  out; it belongs in the route stage.
+- The top is not signed off. Its layout on the present partition,
+  `final-29a6c88c4f1e`, fails its full sign-off on three items (record:
+  evaluator specials, every level laid again): setup -12.9 ps on the path
+  from `wave_ready` to `u_part0/slice_ready`, whose crossing the ECO
+  stage's full route lengthened after its search had read +36.0 ps; hold
+  -2.4 ps at the fast corner on `quad_data[12]` to
+  `u_packer/g_entry[0].data[12]`; and clock slew at the typical corner of
+  60.96 ps on one clock pin against 60 ps. Electrical stays open on 23 slew
+  pins at the slow corner, worst 0.3351 ns at the far end of a row
+  crossing. Each item is listed in the pending list with its figure. Double
+  M7 spacing on the crossings in the ECO's full route made its first pass
+  about four times slower and was taken out; it belongs in the route stage.
 - The ECO stage's detailed route of only the changed nets stopped on
   DRT-1231 in three runs, at scan enable pins that the edits had not
   touched. The apply session now removes every signal and clock wire,
@@ -154,25 +149,24 @@ The partition's core is 49.5% used in its routed layout
   up by name and skipped every cell with a bus index in its name, so the
   third round's swap figures cover only the other cells.
 - Flat timing of the top with the eight partition netlists
-  (`final-00f39008557f`) misses setup by 39.4 ps at the gate enable of
-  `u_part7` behind `slice_ready` in function mode at the slow corner,
-  where the top on the views reads -8.8 ps. The partition's views are
-  written at a 0 ps input transition and without the 5% derates, so the
-  top on the views is optimistic at every partition pin, here by the
-  179.8 ps transition at `u_part7/slice_ready`. No partition input pin is
-  over 320 ps any more (worst 288.0 ps, at `u_part1/scan_mode`), the scan
-  chain heads that missed by 105.6 ps on `final-f45b5c5db433` meet, shift
-  mode and the fast corner meet, and the minimum input budgets hold with
-  at least 0.4 ps of margin at the fast corner.
-- The reduced top is routed on the signed-off reduced partition's views
-  (`route-3c4d4ed5b89c`, 0 violations, overflow 0 at global route), with
-  setup -46.1 ps after the global route's repair on the path from
-  `wave_ready` to `u_part3/slice_ready`. Its route stage no longer runs a
-  second setup repair, which stopped in the global router with GRT-0228
-  (an edge's usage read 65535) on these views. The partition's hand-off
-  folders of both outlines were written by `make part-handoff` and
-  `make part-handoff-reduced` in the seventh round; the top's wait for a
-  signed-off top. No release has been made.
+  (`final-29a6c88c4f1e`) misses setup by 25.3 ps at the gate enable of
+  `u_part0` behind `slice_ready` in function mode at the slow corner,
+  where the top on the views reads -12.9 ps, and hold by 2.4 ps at the
+  fast corner on the same endpoint as the top on the views. The
+  partition's views are written at a 0 ps input transition and without the
+  5% derates, so the top on the views is optimistic at every partition pin.
+  Shift mode meets setup, and the minimum input budgets hold with at least
+  3.4 ps of margin at the fast corner.
+- The reduced outline is not laid out on the present RTL yet. The reduced
+  partition's first layout on it failed electrical at sign-off on a
+  126-load net of the slice queue (0.43 ns of slew), so its tree stage now
+  splits nets of over 64 loads; the layout built with that change and the
+  reduced top on its views had not finished their runs when this README was
+  written (record: evaluator specials, every level laid again). The rows
+  above that name `final-53b2c0612445` and the reduced tops of the seventh
+  and eighth rounds are of the RTL before commit 25e95e6. The hand-off
+  folders of the seventh round are of that RTL too. No release has been
+  made.
 - The review of the slice queue change (C2) made the gate enable count as
   closed only once the routed partition met setup there, which it does
   (+34.0 ps in the final report of `final-08acdc7c3e7a`, setup +21.0 ps at
