@@ -163,7 +163,9 @@ cells, 20.3% of the block).
 ``signoff run signoff/pessac_alp.toml -j 6 --record`` on
 ``final-29a6c88c4f1e``. When this record was written, 26 checks had ended
 and DRC was still running (it took about 87 minutes in the seventh round),
-so the run has no verdict here and its figures were not recorded:
+so the run has no verdict here. The figures it had written to the
+sign-off table by then (setup, hold, cell area, power and wire length) are
+committed with this record:
 
 .. code-block:: none
 
