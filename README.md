@@ -81,9 +81,9 @@ of `final-b9c3fd89cf03`.
 | Top cells | about 16,000 | 40,621 routed without fill and taps, with port buffers, repeaters and hold buffers | `make top-final-check` on `final-29a6c88c4f1e` |
 | Constraints of both levels | the specification's budgets | `signoff run --early` passes (SIGNOFF PARTIAL, no failure) on both levels | `make ci` |
 | Static IR drop | 3% per rail, partition's share 1% | partition 0.46% on its worse rail; top: IR drop passes at sign-off against its 2% share (met) | partition sign-off of `final-46649bdb5945`; sign-off of `final-29a6c88c4f1e` |
-| Reduced outline | passes sign-off | reduced partition: SIGNOFF PASS, 29 checks pass, among them the frozen logic, the reduced die area (13,467 um2), setup +11.1 ps, hold +5.9 ps, power 19.08 mW; 53.1% utilization and 783 pins unchanged against the base (`make part-reduced-final-check`, `make part-pins-reduced`) (met). The reduced top is routed to a final layout on its views, setup -55.2 ps and hold -9.6 ps in its final report, the setup misses all on the partitions' `slice_ready`; no sign-off run (not met) | reduced partition `final-53b2c0612445` and its sign-off with `--record` (record: top closure, sixth round); reduced top `final-7f9fb9bddfd8` (record: top closure, seventh round) |
+| Reduced outline | passes sign-off | on the RTL before commit 25e95e6: reduced partition SIGNOFF PASS, 29 checks, reduced die area 13,467 um2, setup +11.1 ps, hold +5.9 ps; reduced top `final-1fc59e7d3733` setup +6.0 ps, hold -4.7 ps in `--only` runs (not met). On the present RTL: the reduced partition's first layout failed electrical (0.43 ns on a 126-load net) and its second layout, sign-off and the reduced top had not finished (not met) | `final-53b2c0612445` (record: top closure, sixth round); `final-1fc59e7d3733` (eighth round); `final-da02ec1b8ecf` and `final-bcb739fa471d` (record: evaluator specials, every level laid again) |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass, among them the base outline's die area, 14,452 um2, setup +13.8 ps, hold +8.4 ps, power 18.92 mW, IR drop 0.46% (met) | sign-off of `final-46649bdb5945` with `--record`, commit 4f0bf07 (record: evaluator specials, every level laid again) |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL in a full run: 25 checks pass, DRC, LVS, routing, IR drop, gate-level simulation and equivalence among them (hold +10.0 ps); failed: slack (setup -8.8 ps), clocks (clock slew up to 113 ps at the typical corner on 24 clock pins, against 60 ps; the port skew of `u_regs/u_core/idle_timeout[3]`, 62.4 ps against 58.8 ps) and levels (the partition's GDS, rebuilt on this machine, had no sign-off run of its own yet; after the partition's run, levels and power pass in an `--only` run with 169.06 mW); electrical open on 7 slew pins up to 0.3234 ns (not met) | full sign-off of `final-00f39008557f` with `--record`, flow of commit 3699cc0 (record: top closure, seventh round) |
+| Top sign-off | SIGNOFF PASS | not signed off: the full run on `final-29a6c88c4f1e` had 23 checks passed when DRC was still running, LVS, routing, IR drop, power (168.98 mW), gate-level simulation, equivalence, coverage and mutants among them; failed: slack (setup -12.9 ps, hold -2.4 ps, one endpoint each) and clocks (60.96 ps clock slew on one pin at the typical corner, against 60 ps); electrical open on 23 slew pins up to 0.3351 ns (not met) | `signoff run signoff/pessac_alp.toml -j 6 --record` at commit 8c5aabf (record: evaluator specials, every level laid again) |
 
 Both levels are routed in detail. The top is timed on the partition's
 views, and flat timing checks that against both netlists. Every SRAM figure
