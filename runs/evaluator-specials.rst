@@ -161,17 +161,15 @@ cells, 20.3% of the block).
 ====================================================
 
 ``signoff run signoff/pessac_alp.toml -j 6 --record`` on
-``final-29a6c88c4f1e``. When this record was written, 26 checks had ended
-and DRC was still running (it took about 87 minutes in the seventh round),
-so the run has no verdict here. The figures it had written to the
-sign-off table by then (setup, hold, cell area, power and wire length) are
-committed with this record:
+``final-29a6c88c4f1e`` (commit 8c5aabf) took 3,906 s, most of it DRC:
 
 .. code-block:: none
 
+   SIGNOFF FAIL pessac_alp (not signed off): 26 passed; failed: slack, clocks;
+     open: electrical; not applicable: frozen, antenna, rebuilt, faults, record
    PASS   lock size placement design structure grid equiv macros crossings parasitics
           corners coverage rtl bench power exceptions constrained sdc lvs routing gatesim
-          ir mutants                                           (23 checks)
+          ir mutants drc levels goals                          (26 checks)
    FAIL   slack    setup/func/SS -12.9 ps, wave_ready to u_part0/slice_ready, 1 endpoint
                    hold/func/FF and hold/shift/FF -2.4 ps, quad_data[12] to
                    u_packer/g_entry[0].data[12], 1 endpoint
@@ -179,6 +177,9 @@ committed with this record:
                    u_alloc/g_entry[63].slot[3] clock pin, 1 of 6,214 pins
    OPEN   electrical  23 pins over 0.32 ns at SS, worst port_repeater_1481642/A 0.3351 ns;
                    2 at TT and 1 at FF
+
+Power is 168.98 mW with each partition at its own run's 18.92 mW. DRC ran
+on 324 of the die's 1,617 windows, as the command draws them.
 
 Against the eighth round's layout ``final-b9c3fd89cf03`` (``--only``
 runs), the hold misses on ``setup_data`` are gone (-18.5 ps on 20
@@ -211,8 +212,6 @@ crossing nets straight over the rows on M7).
   the route stage's wires; the search's margins do not cover that change.
   The hold endpoint and the clock pin are within 2.4 ps and 1 ps of their
   limits. None of them was read further in this round.
-- The top's DRC and the rest of its sign-off run, which did not end before
-  this record was written.
 - The reduced partition's second layout (``final-bcb739fa471d``, tree
   stage with the fanout limit), its sign-off and the reduced top on its
   views: started, not finished in this round.

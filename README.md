@@ -83,7 +83,7 @@ of `final-b9c3fd89cf03`.
 | Static IR drop | 3% per rail, partition's share 1% | partition 0.46% on its worse rail; top: IR drop passes at sign-off against its 2% share (met) | partition sign-off of `final-46649bdb5945`; sign-off of `final-29a6c88c4f1e` |
 | Reduced outline | passes sign-off | on the RTL before commit 25e95e6: reduced partition SIGNOFF PASS, 29 checks, reduced die area 13,467 um2, setup +11.1 ps, hold +5.9 ps; reduced top `final-1fc59e7d3733` setup +6.0 ps, hold -4.7 ps in `--only` runs (not met). On the present RTL: the reduced partition's first layout failed electrical (0.43 ns on a 126-load net) and its second layout, sign-off and the reduced top had not finished (not met) | `final-53b2c0612445` (record: top closure, sixth round); `final-1fc59e7d3733` (eighth round); `final-da02ec1b8ecf` and `final-bcb739fa471d` (record: evaluator specials, every level laid again) |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass, among them the base outline's die area, 14,452 um2, setup +13.8 ps, hold +8.4 ps, power 18.92 mW, IR drop 0.46% (met) | sign-off of `final-46649bdb5945` with `--record`, commit 4f0bf07 (record: evaluator specials, every level laid again) |
-| Top sign-off | SIGNOFF PASS | not signed off: the full run on `final-29a6c88c4f1e` had 23 checks passed when DRC was still running, LVS, routing, IR drop, power (168.98 mW), gate-level simulation, equivalence, coverage and mutants among them; failed: slack (setup -12.9 ps, hold -2.4 ps, one endpoint each) and clocks (60.96 ps clock slew on one pin at the typical corner, against 60 ps); electrical open on 23 slew pins up to 0.3351 ns (not met) | `signoff run signoff/pessac_alp.toml -j 6 --record` at commit 8c5aabf (record: evaluator specials, every level laid again) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL in a full run: 26 checks pass, DRC, LVS, routing, IR drop, levels, power (168.98 mW), gate-level simulation, equivalence, coverage and mutants among them; failed: slack (setup -12.9 ps, hold -2.4 ps, one endpoint each) and clocks (60.96 ps clock slew on one pin at the typical corner, against 60 ps); electrical open on 23 slew pins up to 0.3351 ns (not met) | full sign-off of `final-29a6c88c4f1e` with `--record`, commit 8c5aabf (record: evaluator specials, every level laid again) |
 
 Both levels are routed in detail. The top is timed on the partition's
 views, and flat timing checks that against both netlists. Every SRAM figure
@@ -126,7 +126,8 @@ The partition's core is 49.5% used in its routed layout
 ### Known misses and weaknesses
 
 - The top is not signed off. Its layout on the present partition,
-  `final-29a6c88c4f1e`, fails its full sign-off on three items (record:
+  `final-29a6c88c4f1e`, fails its full sign-off (SIGNOFF FAIL, 26 checks
+  pass) on three items (record:
   evaluator specials, every level laid again): setup -12.9 ps on the path
   from `wave_ready` to `u_part0/slice_ready`, whose crossing the ECO
   stage's full route lengthened after its search had read +36.0 ps; hold
