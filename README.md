@@ -24,7 +24,7 @@ partitions, the south row mirrored, and the spine logic between them, with
 the crossbar multiplexers in two bands along the spine's centre line, the
 setup and allocation logic above them and the register block at the west
 end, drawn by `scripts/layout_picture.py`. The third is the routed top of
-run `final-b9c3fd89cf03` (327.6 x 488.2 um) with its partitions, drawn from
+run `final-29a6c88c4f1e` (327.6 x 488.2 um) with its partitions, drawn from
 its GDS by `make pictures`: the wave slices of both rows cross the south row on M7 side by
 side, the setup and quad inputs cross the north row in its middle, and the
 M7 straps stand every 10.8 um.
@@ -36,16 +36,16 @@ handling of infinities and NaNs, and the bench, coverage and mutant figures
 are of that RTL. The partition's figures are from its layout
 `final-46649bdb5945`, built from synthesis on that RTL by the flow of
 commit c854af9, and its sign-off at commit 4f0bf07 (record: evaluator
-specials, every level laid again). The top's figures are of the RTL
-before commit 25e95e6: from its layout `final-00f39008557f` (seventh
-closure round, full sign-off) and, where the row names it,
-`final-b9c3fd89cf03` (eighth closure round, `--only` sign-off runs).
-Figures named with `final-6a4463c6851d` are from the third round's layout.
-The reduced partition's figures are from its layout `final-53b2c0612445`
-and its sign-off, in the record of the sixth closure round; the reduced
-top's are from the seventh and eighth rounds' records. The top and both
-reduced levels are being laid out again on the new partition; the record
-of this round gives how far each got.
+specials, every level laid again). The top's figures are from its layout `final-29a6c88c4f1e`, built on
+that partition by the flow of commit 5fe0210, and its full sign-off at
+commit 8c5aabf, in the same record. Figures named with
+`final-00f39008557f`, `final-b9c3fd89cf03` or `final-6a4463c6851d` are of
+earlier rounds' layouts, on the RTL before commit 25e95e6. The reduced
+partition's figures are from its layout `final-53b2c0612445` and its
+sign-off, in the record of the sixth closure round, and the reduced top's
+from the seventh and eighth rounds' records, both on the RTL before
+commit 25e95e6; the reduced outline is being laid out again on the present
+RTL, and the record of this round gives how far it got.
 
 The eighth round (record: top closure, eighth round) rebuilt the top and
 the reduced top from their clock tree stages at commit 5fe0210: leaf
@@ -56,8 +56,7 @@ drivers upsized from 200 ps. On that top, `final-b9c3fd89cf03`, an
 setup +18.6 ps and clocks, levels and power passing, with hold -18.5 ps on
 20 `setup_data` endpoints and 33 slew pins open (not met). The reduced top
 `final-1fc59e7d3733` gave setup +6.0 ps, clocks and electrical passing,
-and hold -4.7 ps on 2 endpoints (not met). The routed top picture above is
-of `final-b9c3fd89cf03`.
+and hold -4.7 ps on 2 endpoints (not met).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -120,8 +119,8 @@ partition utilization gives is derived in the design plan, sections 5.1 and
 | Partition | 76.032 x 190.08 um, core 74.304 x 187.92 um |
 | Die | 327.618 x 488.16 um |
 
-The partition's core is 49.5% used in its routed layout
-`final-08acdc7c3e7a`, with its clock tree and 3,411 hold buffers in.
+The partition's core is 49.4% used in its routed layout
+`final-46649bdb5945`, with its clock tree and hold buffers in.
 
 ### Known misses and weaknesses
 
@@ -170,7 +169,7 @@ The partition's core is 49.5% used in its routed layout
   made.
 - The review of the slice queue change (C2) made the gate enable count as
   closed only once the routed partition met setup there, which it does
-  (+34.0 ps in the final report of `final-08acdc7c3e7a`, setup +21.0 ps at
+  (+15.1 ps in the final report of `final-46649bdb5945`, setup +13.8 ps at
   sign-off). Two of the four terms kept apart in synthesis are unused after
   it, and one comment stands above the wrong block; both wait for the next
   change of the module, because any edit of it rebuilds every layout.
