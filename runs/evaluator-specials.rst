@@ -211,7 +211,16 @@ crossing nets straight over the rows on M7).
   that the ECO's full route lengthens after the search has judged them on
   the route stage's wires; the search's margins do not cover that change.
   The hold endpoint and the clock pin are within 2.4 ps and 1 ps of their
-  limits. None of them was read further in this round.
+  limits. The final report's hold path was read: the capture clock passes a
+  split leaf buffer (``clkbuf_3_2__f_u_packer/g_entry[0].entry_clk_split1``,
+  61.3 ps at the fast corner) and the data path is two buffers from
+  ``quad_data[12]`` (``input73``, ``port_repeater_71501``, a BUFx8 RVT).
+  The slow corner meets hold there, and the trim stage's hold pass takes
+  only paths under its margin at both corners, so it left this one. The
+  clock pin's slew was not read; the ECO stage judges clock pins at the
+  slow corner against 68 ps, and the pin that reads 60.96 ps at the
+  typical corner was not over that. Neither reading was tried as a change
+  in this round.
 - The reduced partition's second layout (``final-bcb739fa471d``, tree
   stage with the fanout limit), its sign-off and the reduced top on its
   views: started, not finished in this round.
