@@ -222,6 +222,22 @@ crossing nets straight over the rows on M7).
   typical corner was not over that. Neither reading was tried as a change
   in this round.
 - The reduced partition's second layout (``final-bcb739fa471d``, tree
-  stage with the fanout limit), its sign-off and the reduced top on its
-  views: started, not finished in this round.
+  stage with the fanout limit) passes ``make part-reduced-final-check``
+  (53.1% utilization, two chains of 3,202 flops, SLVT 19.8%). Its sign-off
+  run (``-j 3 --record``) had passed lock, grid, placement, size,
+  structure, design, equivalence, frozen, crossings, LVS, parasitics,
+  slack, corners and macros when this record was written, and electrical
+  failed again, with fewer and smaller misses:
+
+  .. code-block:: none
+
+     FAIL  electrical   9 of 13 items passed, 344 s
+           fail slew/func/SS: 27 pins over; worst u_slice/_632_/A1 0.327 ns (at most 0.32)
+           fail slew/func/FF: 10 pins over; worst u_slice/_632_/A1 0.3271 ns (at most 0.32)
+
+  A scratch session read that net: 35 loads at y 43 to 60 um on one
+  ``INVx6`` (LVT) at y 10.5 um, so the wire, not the fanout, makes the
+  slew, and the fanout limit does not reach it. The run went on with its
+  remaining checks at the stop, and the reduced top on these views was in
+  its run; neither gave a verdict or figures.
 - Hand-off folders and the release wait for signed-off tops.

@@ -80,7 +80,7 @@ and hold -4.7 ps on 2 endpoints (not met).
 | Top cells | about 16,000 | 40,621 routed without fill and taps, with port buffers, repeaters and hold buffers | `make top-final-check` on `final-29a6c88c4f1e` |
 | Constraints of both levels | the specification's budgets | `signoff run --early` passes (SIGNOFF PARTIAL, no failure) on both levels | `make ci` |
 | Static IR drop | 3% per rail, partition's share 1% | partition 0.46% on its worse rail; top: IR drop passes at sign-off against its 2% share (met) | partition sign-off of `final-46649bdb5945`; sign-off of `final-29a6c88c4f1e` |
-| Reduced outline | passes sign-off | on the RTL before commit 25e95e6: reduced partition SIGNOFF PASS, 29 checks, reduced die area 13,467 um2, setup +11.1 ps, hold +5.9 ps; reduced top `final-1fc59e7d3733` setup +6.0 ps, hold -4.7 ps in `--only` runs (not met). On the present RTL: the reduced partition's first layout failed electrical (0.43 ns on a 126-load net) and its second layout, sign-off and the reduced top had not finished (not met) | `final-53b2c0612445` (record: top closure, sixth round); `final-1fc59e7d3733` (eighth round); `final-da02ec1b8ecf` and `final-bcb739fa471d` (record: evaluator specials, every level laid again) |
+| Reduced outline | passes sign-off | on the RTL before commit 25e95e6: reduced partition SIGNOFF PASS, 29 checks, reduced die area 13,467 um2, setup +11.1 ps, hold +5.9 ps; reduced top `final-1fc59e7d3733` setup +6.0 ps, hold -4.7 ps in `--only` runs (not met). On the present RTL: the reduced partition's first layout failed electrical (0.43 ns on a 126-load net); its second layout, with nets of over 64 loads split, still fails electrical on 27 pins up to 0.327 ns, and the reduced top had not finished (not met) | `final-53b2c0612445` (record: top closure, sixth round); `final-1fc59e7d3733` (eighth round); `final-da02ec1b8ecf` and `final-bcb739fa471d` (record: evaluator specials, every level laid again) |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass, among them the base outline's die area, 14,452 um2, setup +13.8 ps, hold +8.4 ps, power 18.92 mW, IR drop 0.46% (met) | sign-off of `final-46649bdb5945` with `--record`, commit 4f0bf07 (record: evaluator specials, every level laid again) |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL in a full run: 26 checks pass, DRC, LVS, routing, IR drop, levels, power (168.98 mW), gate-level simulation, equivalence, coverage and mutants among them; failed: slack (setup -12.9 ps, hold -2.4 ps, one endpoint each) and clocks (60.96 ps clock slew on one pin at the typical corner, against 60 ps); electrical open on 23 slew pins up to 0.3351 ns (not met) | full sign-off of `final-29a6c88c4f1e` with `--record`, commit 8c5aabf (record: evaluator specials, every level laid again) |
 
@@ -160,9 +160,10 @@ The partition's core is 49.4% used in its routed layout
 - The reduced outline is not laid out on the present RTL yet. The reduced
   partition's first layout on it failed electrical at sign-off on a
   126-load net of the slice queue (0.43 ns of slew), so its tree stage now
-  splits nets of over 64 loads; the layout built with that change and the
-  reduced top on its views had not finished their runs when this README was
-  written (record: evaluator specials, every level laid again). The rows
+  splits nets of over 64 loads; the layout built with that change still
+  fails electrical on 27 pins up to 0.327 ns, on a long 35-load net, and
+  the reduced top on its views had not finished its run when this README
+  was written (record: evaluator specials, every level laid again). The rows
   above that name `final-53b2c0612445` and the reduced tops of the seventh
   and eighth rounds are of the RTL before commit 25e95e6. The hand-off
   folders of the seventh round are of that RTL too. No release has been
