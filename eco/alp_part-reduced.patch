@@ -28,16 +28,19 @@
  
  # Port budgets against the built tree
  set ::clock_tree_built 1
-@@ -326,6 +329,13 @@
+@@ -326,6 +329,16 @@
    utl::info FLW 924 [format "%s: %.1f ps of setup after its delay buffers" $name $slack]
  }
  
 +# Nets of over 64 loads are split here and by the later repairs. In the
 +# reduced outline a net of the slice queue with 126 loads on one CKINVDCx20
 +# read 0.43 ns of slew routed, which the estimates of placement and global
-+# route did not show. The limit stays in the flow's SDC only.
++# route did not show. The limit stays in the flow's SDC only. With the split,
++# a 35-load net 40 um from its INVx6 driver still read 0.327 ns routed
++# against 0.32 (final-bcb739fa471d), so this repair works to a fifth under
++# the slew limit.
 +set_max_fanout 64 [current_design]
-+repair_design -verbose
++repair_design -verbose -slew_margin 20
 +
  # Hold repair gets the HB delay cells, which the platform's *xp* pattern
  # bars. With buffers alone it stalled on endpoints that need more than one,
