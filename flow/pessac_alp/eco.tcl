@@ -76,10 +76,26 @@ proc summary {tag} {
 }
 
 # The clock slew limit is 60 ps at the typical corner. The slow corner reads
-# 94 ps where the typical one read 78, so the limit here is 68 ps.
-set clock_slew_limit 68
+# 94 ps where the typical one read 78, so the limit here was 68 ps; then
+# u_alloc/g_entry[63].slot[3] read 60.96 ps at the typical corner in
+# final-29a6c88c4f1e while under 68 ps at the slow one, so it is 64 ps.
+set clock_slew_limit 64
 
 extract 5_4_eco_start
+
+# A net that a repair below changes loses its extracted parasitics, and with
+# no estimate to fall back on the resizer timed it without wire (EST-0027):
+# eco-be833a16367f read +36.0 ps here on wave_ready to u_part0/slice_ready,
+# and sign-off -12.9 ps after the apply session's route. Every net is
+# estimated from placement and the extraction is read over the estimates,
+# so that unchanged nets keep their extracted wires and a changed net gets a
+# placement estimate. On the database of route-f51a15be86aa the figures of
+# the summary were the same before and after this, and the repairs then
+# gave no EST-0027.
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+read_spef -corner slow $results/5_4_eco_start.spef
+read_spef -corner fast $results/5_4_eco_start.spef
 summary start
 report_checks -corner slow -path_delay max -group_path_count 20 -format end -digits 1
 report_checks -corner fast -path_delay min -group_path_count 10 -format end -digits 1
@@ -434,7 +450,10 @@ repair_design -slew_margin 15 -cap_margin 10 -verbose
 # adjacent M7 tracks, which took net2251 from 23.5 to 53.2 fF, so a
 # crossing's slew here can rise by half after the apply session. On that
 # layout's sign-off extraction, BUFx16f in place of BUFx8 took output875/A
-# from 323.4 to 303.3 ps.
+# from 323.4 to 303.3 ps. In final-29a6c88c4f1e, 23 loads at the far ends of
+# crossings with BUFx8 drivers read 320 to 335 ps, which this session had
+# read at 200 ps or less, so the limit is 150 ps, and the apply session
+# routes every crossing at double spacing (eco_apply.tcl).
 set crossing_driver BUFx16f_ASAP7_75t
 set crossings_upsized 0
 foreach net [$block getNets] {
@@ -450,7 +469,7 @@ foreach net [$block getNets] {
       set worst [get_property $pin slew_max]
     }
   }
-  if {$driver eq "" || $worst <= 200.0} continue
+  if {$driver eq "" || $worst <= 150.0} continue
   if {![regexp {^BUFx[0-9a-z]+_ASAP7_75t_(SL|R|L)$} [[$driver getMaster] getName] -> flavour]} {
     utl::warn FLW 978 "[$net getName]: driver [$driver getName] is no buffer, left at [format %.1f $worst] ps"
     continue
@@ -471,7 +490,11 @@ utl::info FLW 980 "$crossings_upsized row crossing drivers upsized"
 # (712.2 ps), so the path to u_part7/slice_ready read +9.9 ps here and
 # -8.8 ps at sign-off.
 repair_timing -setup -setup_margin 25 -repair_tns 100 -max_iterations 300 -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+# Hold to 15 ps, 5 ps over the flow's margin: after the apply session's
+# route, eco-be833a16367f's 10 ps of hold here read -23.9 ps on 13
+# endpoints, of which the trim's slower flavours left one at -2.4 ps at
+# sign-off (quad_data[12] to u_packer/g_entry[0].data[12]).
+repair_timing -hold -hold_margin 15 -verbose
 summary sized
 
 # ============================================================================

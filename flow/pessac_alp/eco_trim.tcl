@@ -18,13 +18,15 @@ set_propagated_clock [all_clocks]
 
 source [file join [file dirname [info script]] eco_vt.tcl]
 
-set clock_slew_limit 68
+# The search's limit (eco.tcl)
+set clock_slew_limit 64
 extract 5_6_trim_start
 summary start
 report_checks -corner slow -path_delay max -group_path_count 10 -format end -digits 1
 report_checks -corner fast -path_delay min -group_path_count 10 -format end -digits 1
 report_checks -corner slow -path_delay min -group_path_count 10 -format end -digits 1
 
+vt::repair_clock_slew $clock_slew_limit 2
 vt::repair_hold $::env(HOLD_SLACK_MARGIN) 20 4
 vt::repair_hold_clock 20 2
 # The margin of the ECO search, for the same reason (eco.tcl)

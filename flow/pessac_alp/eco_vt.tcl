@@ -264,3 +264,33 @@ proc vt::repair_hold_clock {guard passes} {
     if {$done == 0} break
   }
 }
+
+# Clock pins over the limit at the slow corner: the leaf's driver one
+# flavour faster. Sign-off judges clock slew at the typical corner against
+# 60 ps, and u_alloc/g_entry[63].slot[3] read 60.96 ps there in
+# final-29a6c88c4f1e after the trim had left it under the search's 68 ps at
+# the slow corner, so the trim passes this too.
+proc vt::repair_clock_slew {limit passes} {
+  set block [ord::get_db_block]
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set pins [slow_clock_pins $limit]
+    if {![llength $pins]} break
+    set drivers [dict create]
+    foreach entry $pins {
+      set net [[[$block findInst [lindex $entry 0]] findITerm CLK] getNet]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          dict set drivers [[$iterm getInst] getName] [$iterm getInst]
+        }
+      }
+    }
+    set done 0
+    foreach inst [dict values $drivers] {
+      incr done [vt::swap $inst $::vt::faster clock]
+    }
+    utl::info FLW 988 "Clock slew pass $pass: [llength $pins] register clock pins over $limit ps, $done leaf\
+      drivers faster"
+    if {$done == 0} break
+  }
+}
+
