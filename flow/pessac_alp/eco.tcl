@@ -452,9 +452,13 @@ repair_design -slew_margin 15 -cap_margin 10 -verbose
 # layout's sign-off extraction, BUFx16f in place of BUFx8 took output875/A
 # from 323.4 to 303.3 ps. In final-29a6c88c4f1e, 23 loads at the far ends of
 # crossings with BUFx8 drivers read 320 to 335 ps, which this session had
-# read at 200 ps or less, so the limit is 150 ps, and the apply session
-# routes every crossing at double spacing (eco_apply.tcl).
-set crossing_driver BUFx16f_ASAP7_75t
+# read at 200 ps or less, so the limit is 150 ps and the driver is BUFx24.
+# There nine tenths of a crossing's capacitance was coupling (net1641: 47.8
+# of 53.2 fF at 2.7 kOhm, 23.6 fF to each of the crossings on the adjacent
+# tracks). Crossings at double spacing from the global route on made the
+# route stage's first detailed pass three times as long
+# (route-bba77b76c45e, stopped), so they keep the default rule.
+set crossing_driver BUFx24_ASAP7_75t
 set crossings_upsized 0
 foreach net [$block getNets] {
   if {![$net isDoNotTouch] || [$net getSigType] in {POWER GROUND CLOCK}} continue

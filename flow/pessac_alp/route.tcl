@@ -65,33 +65,6 @@ foreach {bottom top} [list $plan::south_row_y [expr {$plan::spine_bottom - $pin_
       0 [ord::microns_to_dbu $bottom] [ord::microns_to_dbu $plan::die_width] [ord::microns_to_dbu $top]]
   }
 }
-# Row crossings at double spacing. A crossing is a port wire kept whole
-# over a partition row, about 194 um on M7. On the sign-off extraction of
-# final-29a6c88c4f1e nine tenths of a crossing's capacitance was coupling
-# (net1641: 47.8 of 53.2 fF, at 2.7 kOhm), 23.6 fF of it to each of the two
-# crossings on the adjacent tracks, which gave 0.335 ns of slew at
-# port_repeater_1481642/A at the slow corner, and the crossing
-# from wave_ready took 104 ps of the path that missed setup by 12.9 ps.
-# A larger driver does little against a wire of that resistance: BUFx16f in
-# place of BUFx8 took output875/A only from 323.4 to 303.3 ps. Every
-# crossing is routed at twice the spacing, from the global route on, so that
-# the ECO stage's search reads the wires that the layout keeps.
-create_ndr -name crossing -spacing 2*
-set crossing_rule [$block findNonDefaultRule crossing]
-if {$crossing_rule eq "NULL"} {
-  utl::error FLW 989 "No non-default rule crossing after create_ndr"
-}
-set crossing_nets 0
-foreach net [$block getNets] {
-  if {![$net isDoNotTouch] || [$net getSigType] in {POWER GROUND CLOCK}} continue
-  $net setNonDefaultRule $crossing_rule
-  incr crossing_nets
-}
-if {$crossing_nets == 0} {
-  utl::error FLW 989 "No row crossing found for the double spacing rule"
-}
-utl::info FLW 989 "$crossing_nets row crossings routed at double spacing"
-
 global_route -allow_congestion -congestion_iterations 10 -verbose \
   -congestion_report_file $reports/congestion_initial.rpt
 
