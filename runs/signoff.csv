@@ -15,18 +15,18 @@ alp_part,timed_endpoints,26584
 alp_part,wire_length_um,209903
 alp_part-reduced,bench_wave_cycles,18
 alp_part-reduced,bench_wave_issue_cycles,5
-alp_part-reduced,cell_area_um2,5446.81
+alp_part-reduced,cell_area_um2,5433.24
 alp_part-reduced,core_area_um2,13000.2
 alp_part-reduced,die_area_um2,13466.8
 alp_part-reduced,excepted_endpoints,0
 alp_part-reduced,exceptions,2
-alp_part-reduced,hold_slack_ns,0.005927
+alp_part-reduced,hold_slack_ns,0.013044
 alp_part-reduced,period_ns,1.176
-alp_part-reduced,power_mw,19.0755
-alp_part-reduced,setup_slack_ns,0.011129
-alp_part-reduced,synth_cells,31242
-alp_part-reduced,timed_endpoints,26512
-alp_part-reduced,wire_length_um,231786
+alp_part-reduced,power_mw,19.033
+alp_part-reduced,setup_slack_ns,0.013828
+alp_part-reduced,synth_cells,30761
+alp_part-reduced,timed_endpoints,26584
+alp_part-reduced,wire_length_um,234140
 pessac_alp,bench_wave_cycles,18
 pessac_alp,bench_wave_issue_cycles,5
 pessac_alp,cell_area_um2,6814.52
