@@ -83,19 +83,6 @@ set clock_slew_limit 64
 
 extract 5_4_eco_start
 
-# A net that a repair below changes loses its extracted parasitics, and with
-# no estimate to fall back on the resizer timed it without wire (EST-0027):
-# eco-be833a16367f read +36.0 ps here on wave_ready to u_part0/slice_ready,
-# and sign-off -12.9 ps after the apply session's route. Every net is
-# estimated from placement and the extraction is read over the estimates,
-# so that unchanged nets keep their extracted wires and a changed net gets a
-# placement estimate. On the database of route-f51a15be86aa the figures of
-# the summary were the same before and after this, and the repairs then
-# gave no EST-0027.
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
-read_spef -corner slow $results/5_4_eco_start.spef
-read_spef -corner fast $results/5_4_eco_start.spef
 summary start
 report_checks -corner slow -path_delay max -group_path_count 20 -format end -digits 1
 report_checks -corner fast -path_delay min -group_path_count 10 -format end -digits 1
@@ -435,6 +422,21 @@ utl::info FLW 986 [format "%d of %d port registers more than %.0f ps ahead of th
 # Slew, setup and hold by new and resized cells
 # ============================================================================
 
+# A net that a repair below changes loses its extracted parasitics, and with
+# no estimate to fall back on the resizer timed it without wire (EST-0027):
+# eco-be833a16367f read +36.0 ps here on wave_ready to u_part0/slice_ready,
+# and sign-off -12.9 ps after the apply session's route. Every net is
+# estimated from placement and the extraction is read over the estimates,
+# so that unchanged nets keep their extracted wires and a changed net gets a
+# placement estimate. On the database of route-f51a15be86aa the figures of
+# the summary were the same before and after this, and the repairs then
+# gave no EST-0027. It comes after the edits above, because the estimator
+# stops with EST-0104 (inconsistent parasitics state) when the database is
+# edited between the estimate and the repair (eco-81ba4557bc4a).
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+read_spef -corner slow $results/5_4_eco_start.spef
+read_spef -corner fast $results/5_4_eco_start.spef
 # Nets that the repair changes have no extracted parasitics and are
 # estimated from placement, the others keep theirs.
 repair_design -slew_margin 15 -cap_margin 10 -verbose
