@@ -241,3 +241,187 @@ crossing nets straight over the rows on M7).
   remaining checks at the stop, and the reduced top on these views was in
   its run; neither gave a verdict or figures.
 - Hand-off folders and the release wait for signed-off tops.
+
+7. Closing round
+================
+
+This round ran on the same RTL (commit 25e95e6) and the same base
+partition (``final-46649bdb5945``). It changed the reduced partition's tree
+stage and the top's ECO and trim stages, and laid out the reduced partition
+and both tops again from the stages that changed.
+
+7.1 Reduced partition, third layout
+-----------------------------------
+
+The miss of the second layout was a 35-load net 40 um from its ``INVx6``
+driver, whose slew the tree stage's estimate put under the limit. The tree
+stage's ``repair_design`` in ``eco/alp_part-reduced.patch`` now works to a
+fifth under the limit (``-slew_margin 20``), commit d785954. In
+``cts-9945b9038459`` it found 4 slew violations, resized 32 cells and placed
+80 buffers on 36 nets, fanout splits included.
+
+.. code-block:: none
+
+   stage            folder                 seconds  result
+   clock tree       cts-9945b9038459           319
+   global route     route-483299f1e344         287
+   detailed route   route-483299f1e344       3,534  0 violations
+   final            final-6f434929b7ea         256  setup +12.2 ps, hold +13.0 ps
+
+``make part-reduced-final-check`` passes (53.0% utilization, two chains of
+3,202 flops, 66 clock gates, SLVT 19.8%). ``signoff run
+signoff/alp_part-reduced.toml -j 2 --record`` at commit d785954 gives
+SIGNOFF PASS with 29 checks, electrical among them:
+
+.. code-block:: none
+
+   figure                 final-53b2c0612445 (old RTL)   final-6f434929b7ea
+   setup, slow corner     +11.1 ps                       +13.8 ps
+   hold, fast corner      +5.9 ps                        +13.0 ps
+   clock slew             -                              27.6 ps
+   port skew              -                              39.9 ps
+   power                  19.08 mW                       19.03 mW
+   IR drop, worse rail    -                              0.28%
+   die area               13,466.8 um2                   13,466.8 um2
+   utilization            -                              53.0%
+
+``make part-handoff-reduced`` wrote its hand-off folder and ``make
+part-pins-reduced`` passes (783 pins compared with the base, 0 offending).
+``make part-handoff`` wrote the base partition's folder from
+``final-46649bdb5945``.
+
+7.2 Top, base outline: what was changed
+---------------------------------------
+
+The previous section's reading of the four misses led to these changes of
+the ECO and trim stages (commits f32b444 to 399c184):
+
+- The search's new and changed nets had no parasitics at all: after the
+  extraction was read, every repair logged EST-0027 and timed them with no
+  wire. The search now makes placement estimates for every net and reads the
+  extraction over them, so that unchanged nets keep their extracted wires
+  and a changed net gets an estimate. A scratch session on the route stage's
+  database read the same summary before and after this, and no EST-0027
+  after it. Made ahead of the search's clock edits, the estimate stopped the
+  next repair with EST-0104 (``eco-81ba4557bc4a``), so it now follows them.
+- Clock pins are judged at 64 ps at the slow corner in the search and the
+  trim (68 ps before), and the trim swaps the leaf driver of such a pin to a
+  faster flavour.
+- The search repairs hold to 15 ps (10 ps before).
+- A crossing driver whose worst load reads over 150 ps becomes BUFx24 (200
+  ps and BUFx16f before).
+- Double spacing on every row crossing from the global route on was run
+  (``route-bba77b76c45e``): the route stage's first detailed pass had used
+  400 CPU minutes at 80%, against 109 for the whole pass of
+  ``route-f51a15be86aa``, and the run was stopped. The crossings keep the
+  default rule. The sign-off extraction had given 47.8 of net1641's 53.2 fF
+  as coupling, 23.6 fF of it to each of the two crossings on the adjacent
+  M7 tracks.
+
+7.3 Top, base outline: results
+------------------------------
+
+``make top-final`` at commit 399c184 started from the route stage of
+section 4 (``route-f51a15be86aa``):
+
+.. code-block:: none
+
+   stage                  folder               seconds  setup / hold (ps)  notes
+   ECO search             eco-895e933d392c         239  +32.4 / +15.0      from -57.2 / -23.9; 508 crossing drivers to BUFx24,
+                                                                           40 slew buffers, 374 hold buffers
+   ECO apply, full route  eco-895e933d392c       3,233                     0 violations
+   trim                   trim-288c5f340f7e        128  +12.8 / -9.0       from -10.7 / -21.8; 104 flavour swaps
+   final                  final-cd2c84d00b8c       299  +12.8 / -9.0
+
+The hold endpoint is the one of section 5. In the final database at the
+fast corner its path is ``quad_data[12]``, ``input73`` (now BUFx24, RVT,
+one of the upsized crossing drivers), 22.2 ps of crossing wire and
+``port_repeater_71501`` (BUFx8, RVT), with the capture clock 72 ps later
+than the clock pin that the input budget counts from; its setup slack is
+373.6 ps. Both cells are already the slowest flavour, so the trim's
+flavour passes can't add delay; the trim's leaf driver swap took it from
+-12.5 to -9.0 ps. A delay cell ahead of the data pin needs new wires, which
+no stage of the flow makes after the apply session's route.
+
+``signoff run signoff/pessac_alp.toml -j 6 --record`` on
+``final-cd2c84d00b8c`` (commit 399c184, pending list of commit 4ced29e):
+
+.. code-block:: none
+
+   SIGNOFF FAIL pessac_alp (not signed off): 26 passed; failed: slack;
+     open: clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+   PASS   lock size placement structure grid crossings design equiv bench macros
+          parasitics corners power rtl coverage routing lvs exceptions constrained
+          sdc ir gatesim mutants drc levels goals                (26 checks)
+   FAIL   slack    setup passes at every corner and mode, +18.7 ps worst (slow, func),
+                   so the pending setup row failed as stale and is removed;
+                   hold/func/FF and hold/shift/FF -8.1 ps on the endpoint above
+   OPEN   clocks   slew/func/TT and slew/shift/TT 62.9 ps on u_alloc/g_entry[63].slot[3]
+                   (at most 60), 1 of 6,214 pins
+   OPEN   electrical  37 pins over 0.32 ns at SS, worst output1445/A 0.3464 ns;
+                   2 at TT and 10 at FF
+
+Power is 169.29 mW, IR drop 0.74% and DRC 0. Setup went from -12.9 to
++18.7 ps from the same route stage and the same search start figures; the
+change in between is the search's estimate of the nets that it changes,
+with the other items of section 7.2. Which item gave how much was not
+separated. Hold, the clock pin and the slew pins are worse than in
+section 5. A scratch session on the final database read the driver of
+every one of the 37 slew pins: each is the far end of a row crossing whose
+driver is a BUFx8 (SLVT) that the search left, because it read that
+crossing's worst load at 150 ps or less on the route stage's wires. The
+apply session's full route then took those loads past 320 ps, so the
+search's reading of a crossing does not foretell its routed slew, and the
+upsizing of 508 other crossings did not reach them. The clock pin was
+over 64 ps at the slow corner after the trim, and its clock slew pass made
+no swap for it; its leaf was not read further.
+
+``make flat-timing FLAT_THREADS=2`` fails on a negative slack:
+
+.. code-block:: none
+
+   corner  mode   setup flat  setup top  hold flat  hold top  flat    budget margin
+   slow    func   -1.8        18.7       8.6        8.6       missed  59.8
+   slow    shift  808.8       808.8      8.6        8.6       met     59.8
+   fast    func   146.1       158.9      -8.1       -8.1      missed  3.8
+   fast    shift  980.0       980.0      -8.1       -8.1      missed  3.8
+
+The flat setup miss is at the output ``wave_data[289]``, which the top on
+the partition's views reads with more slack. ``make top-final-check``
+passes (SLVT 23.9% of the top's 40,881 cells, 20.3% of the block), ``make
+top-crossings`` passes (1,038 and 338 crossings straight over the rows on
+M7), and ``make netlist-sims`` passes on both levels (the top's nine chains
+of 57,428 flops shift in the routed netlist; both self-tests report their
+planted faults). ``make top-handoff`` wrote the base top's hand-off folder
+from this layout.
+
+7.4 Reduced top
+---------------
+
+``make top-reduced-final`` on the views of ``final-6f434929b7ea`` ran with
+the ECO stage of this round (a first attempt, with the crossings at double
+spacing, was stopped with the base top's, and a second stopped at its
+search with EST-0104 as in section 7.2). Its route stage
+``route-2fb789d13c0a`` read +12.3 ps setup and +9.3 ps hold after the global
+route's repair and routed with 0 violations. Its ECO search
+(``eco-3a1b0b543d9d``) went from -37.6 / -1.1 ps to +41.3 / +14.0 ps and
+upsized 453 crossing drivers. The apply session's full route converged
+more slowly than the base top's: 28,986 violations after its first pass,
+430 after its seventeenth. It was still routing when this record was
+written, so the reduced top has no final layout and no sign-off in this
+round.
+
+7.5 What is left
+----------------
+
+- Base top: hold -8.1 ps on one endpoint, clock slew 62.9 ps on one pin at
+  the typical corner, and 37 slew pins at the far ends of crossings that
+  the search left at BUFx8. The next changes that these readings support:
+  upsize every crossing driver, whatever the search reads, since the
+  apply's route can double a crossing's slew; add a delay cell stage with
+  an incremental route after the trim, for hold paths whose cells are all
+  at the slowest flavour; read the slow clock pin's leaf. None of these was
+  run.
+- Reduced top: its layout, sign-off, ``make top-pins-reduced``, ``make
+  flat-timing-reduced``, ``make netlist-sims-reduced`` and its hand-off.
+- Release: not run; the pending list is not empty.

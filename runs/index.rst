@@ -132,4 +132,12 @@ and the scratch runs of the closure round, which are read before it.
    pessac_alp final, rd 9    final         -9.2    -9.2        -2.1   \-        0    \-          evaluator specials, every level laid again
    pessac_alp flat, rd 9     flat timing   -25.3   -57.3       -2.4   \-        \-   \-          evaluator specials, every level laid again
    pessac_alp checks, rd 9   sign-off      -12.9   \-          -2.4   \-        \-   \-          evaluator specials, every level laid again
+   alp_part red. final 8     final         +12.2   0           +13.0  \-        0    \-          evaluator specials, every level laid again
+   alp_part red. sign-off 8  sign-off      +13.8   0           +13.0  \-        0    5,433.2     evaluator specials, every level laid again
+   pessac_alp ECO, rd 10     ECO           +32.4   0           +15.0  \-        \-   \-          evaluator specials, every level laid again
+   pessac_alp final, rd 10   final         +12.8   0           -9.0   \-        0    \-          evaluator specials, every level laid again
+   pessac_alp checks, rd 10  sign-off      +18.7   \-          -8.1   \-        0    6,917.0     evaluator specials, every level laid again
+   pessac_alp flat, rd 10    flat timing   -1.8    \-          -8.1   \-        \-   \-          evaluator specials, every level laid again
+   pessac_alp red. GR 7      global route  +12.3   0           +9.3   0         \-   \-          evaluator specials, every level laid again
+   pessac_alp red. ECO 7     ECO           +41.3   0           +14.0  \-        \-   \-          evaluator specials, every level laid again
    ========================  ============  ======  ==========  =====  ========  ===  ==========  ====================================

@@ -24,28 +24,30 @@ partitions, the south row mirrored, and the spine logic between them, with
 the crossbar multiplexers in two bands along the spine's centre line, the
 setup and allocation logic above them and the register block at the west
 end, drawn by `scripts/layout_picture.py`. The third is the routed top of
-run `final-29a6c88c4f1e` (327.6 x 488.2 um) with its partitions, drawn from
+run `final-cd2c84d00b8c` (327.6 x 488.2 um) with its partitions, drawn from
 its GDS by `make pictures`: the wave slices of both rows cross the south row on M7 side by
 side, the setup and quad inputs cross the north row in its middle, and the
 M7 straps stand every 10.8 um.
 
-The partition is signed off and the top is not. The table below gives the
+The partition and the reduced partition are signed off; the top and the
+reduced top are not. The table below gives the
 specification's targets against what has been measured, with the run that
 measured each. The RTL last changed at commit 25e95e6, in the evaluator's
 handling of infinities and NaNs, and the bench, coverage and mutant figures
 are of that RTL. The partition's figures are from its layout
 `final-46649bdb5945`, built from synthesis on that RTL by the flow of
 commit c854af9, and its sign-off at commit 4f0bf07 (record: evaluator
-specials, every level laid again). The top's figures are from its layout `final-29a6c88c4f1e`, built on
-that partition by the flow of commit 5fe0210, and its full sign-off at
-commit 8c5aabf, in the same record. Figures named with
+specials, every level laid again). The top's figures are from its layout `final-cd2c84d00b8c`, built on
+that partition by the flow of commit 399c184, and its full sign-off at
+that commit, in the same record's section 7. Figures named with
+`final-29a6c88c4f1e` are of the top's previous layout on the same RTL. Figures named with
 `final-00f39008557f`, `final-b9c3fd89cf03` or `final-6a4463c6851d` are of
 earlier rounds' layouts, on the RTL before commit 25e95e6. The reduced
-partition's figures are from its layout `final-53b2c0612445` and its
-sign-off, in the record of the sixth closure round, and the reduced top's
-from the seventh and eighth rounds' records, both on the RTL before
-commit 25e95e6; the reduced outline is being laid out again on the present
-RTL, and the record of this round gives how far it got.
+partition's figures are from its layout `final-6f434929b7ea` on the present
+RTL and its sign-off at commit d785954 (same record, section 7.1). The
+reduced top has no layout on the present RTL yet; its figures named with
+`final-1fc59e7d3733` are of the eighth round, on the RTL before commit
+25e95e6.
 
 The eighth round (record: top closure, eighth round) rebuilt the top and
 the reduced top from their clock tree stages at commit 5fe0210: leaf
@@ -68,21 +70,21 @@ and hold -4.7 ps on 2 endpoints (not met).
 | Mutants, top | 26 of 30, and 14 of 20 in control | 29 of 30, 20 of 20 | same run |
 | Mutants, partition | 26 of 30, and 14 of 20 in control | 30 of 30, 19 of 20 | partition sign-off of `final-46649bdb5945` |
 | Core clock, partition, slow corner | 1.176 ns, WNS within 59 ps at placement, 0 at sign-off | +86.6 ps at placement, +13.8 ps at sign-off (met) | `place-9c9907599d28`; partition sign-off of `final-46649bdb5945`, commit 4f0bf07 |
-| Core clock, top, slow corner | as above | +2.1 ps at global route after repair; +36.0 ps in the ECO search, -9.2 ps after its full route and in the final report; -12.9 ps at sign-off on one path, `wave_ready` to `u_part0/slice_ready` (not met); flat timing -25.3 ps at `u_part0`'s gate enable behind `slice_ready` (not met flat) | `route-f51a15be86aa`; `eco-be833a16367f`; `final-29a6c88c4f1e` and its sign-off; `make flat-timing` on it |
-| Hold at the fast corner | met | partition +8.4 ps at sign-off (met); top -2.4 ps at sign-off and flat on one endpoint, `quad_data[12]` to `u_packer/g_entry[0].data[12]` (not met); the slow corner's hold meets at sign-off | partition sign-off of `final-46649bdb5945`; sign-off of `final-29a6c88c4f1e`; `make flat-timing` on it |
-| SLVT share | 28% of cells at most | partition 19.8% routed; top's own cells 24.2% and whole block 20.3% (met) | `make part-final-check` on `final-46649bdb5945`; `make top-final-check` on `final-29a6c88c4f1e` |
+| Core clock, top, slow corner | as above | +2.1 ps at global route after repair; +32.4 ps in the ECO search, +12.8 ps in the final report; +18.7 ps at sign-off (met); flat timing -1.8 ps at the output `wave_data[289]` (not met flat) | `route-f51a15be86aa`; `eco-895e933d392c`; `final-cd2c84d00b8c` and its sign-off; `make flat-timing` on it |
+| Hold at the fast corner | met | partition +8.4 ps at sign-off (met); top -8.1 ps at sign-off and flat on one endpoint, `quad_data[12]` to `u_packer/g_entry[0].data[12]` (not met); the slow corner's hold meets at sign-off (+8.6 ps) | partition sign-off of `final-46649bdb5945`; sign-off of `final-cd2c84d00b8c`; `make flat-timing` on it |
+| SLVT share | 28% of cells at most | partition 19.8% routed; top's own cells 23.9% and whole block 20.3% (met) | `make part-final-check` on `final-46649bdb5945`; `make top-final-check` on `final-cd2c84d00b8c` |
 | Partition utilization | 50% | 49.4% routed, core 74.304 x 187.92 um | `make part-final-check` on `final-46649bdb5945` |
 | Channels between partitions | 10 um at most | 5.184 um, checked by `scripts/check_floorplan.py` | `make top-floorplan-ci` |
-| Top routing congestion (review R7) | no overflow | overflow 0 at global route after repair, all 1,376 wires that cross a partition row straight on M7 (`make top-crossings`), detailed route ends with 0 violations, and every routing item passes at sign-off (met) | `route-f51a15be86aa`; sign-off of `final-29a6c88c4f1e` |
-| Scan chains | every flop but the synchronizers' first stages and the reset synchronizers' asynchronously reset second stages on a chain | partition: 2 chains of 3,202 flops, which shift in the routed netlist; top: 9 chains, each partition's two chains connected as the RTL connects them and then the top's flops, restitched by clock leaf, 57,435 flops, which shift in the routed netlist | `make netlist-sims` on `final-46649bdb5945` and `final-29a6c88c4f1e` |
+| Top routing congestion (review R7) | no overflow | overflow 0 at global route after repair, all 1,376 wires that cross a partition row straight on M7 (`make top-crossings`), detailed route ends with 0 violations, and every routing item passes at sign-off (met) | `route-f51a15be86aa`; sign-off of `final-cd2c84d00b8c` |
+| Scan chains | every flop but the synchronizers' first stages and the reset synchronizers' asynchronously reset second stages on a chain | partition: 2 chains of 3,202 flops, which shift in the routed netlist; top: 9 chains, each partition's two chains connected as the RTL connects them and then the top's flops, restitched by clock leaf, 57,428 flops, which shift in the routed netlist | `make netlist-sims` on `final-46649bdb5945` and `final-cd2c84d00b8c` |
 | No unknown control output after reset | four-state simulation | passes on the routed partition and the routed top | `make part-xprop-sim` and `make top-xprop-sim`, same runs |
 | Partition cells | about 22,000 | 30,242 at placement, interval 12 | `place-9b15bb9f532d` |
-| Top cells | about 16,000 | 40,621 routed without fill and taps, with port buffers, repeaters and hold buffers | `make top-final-check` on `final-29a6c88c4f1e` |
+| Top cells | about 16,000 | 40,881 routed without fill and taps, with port buffers, repeaters and hold buffers | `make top-final-check` on `final-cd2c84d00b8c` |
 | Constraints of both levels | the specification's budgets | `signoff run --early` passes (SIGNOFF PARTIAL, no failure) on both levels | `make ci` |
-| Static IR drop | 3% per rail, partition's share 1% | partition 0.46% on its worse rail; top: IR drop passes at sign-off against its 2% share (met) | partition sign-off of `final-46649bdb5945`; sign-off of `final-29a6c88c4f1e` |
-| Reduced outline | passes sign-off | on the RTL before commit 25e95e6: reduced partition SIGNOFF PASS, 29 checks, reduced die area 13,467 um2, setup +11.1 ps, hold +5.9 ps; reduced top `final-1fc59e7d3733` setup +6.0 ps, hold -4.7 ps in `--only` runs (not met). On the present RTL: the reduced partition's first layout failed electrical (0.43 ns on a 126-load net); its second layout, with nets of over 64 loads split, still fails electrical on 27 pins up to 0.327 ns, and the reduced top had not finished (not met) | `final-53b2c0612445` (record: top closure, sixth round); `final-1fc59e7d3733` (eighth round); `final-da02ec1b8ecf` and `final-bcb739fa471d` (record: evaluator specials, every level laid again) |
+| Static IR drop | 3% per rail, partition's share 1% | partition 0.46% on its worse rail; top: 0.74%, IR drop passes at sign-off against its 2% share (met) | partition sign-off of `final-46649bdb5945`; sign-off of `final-cd2c84d00b8c` |
+| Reduced outline | passes sign-off | reduced partition on the present RTL: SIGNOFF PASS, 29 checks, die area 13,467 um2, setup +13.8 ps, hold +13.0 ps, power 19.03 mW, IR drop 0.28%, pins equal to the base's (met); reduced top on it: routed with 0 violations and ECO search +41.3 / +14.0 ps, its ECO route unfinished, no final layout and no sign-off (not met). On the RTL before commit 25e95e6 the reduced top `final-1fc59e7d3733` gave setup +6.0 ps, hold -4.7 ps in `--only` runs | sign-off of `final-6f434929b7ea` with `--record`, commit d785954; `make part-pins-reduced`; `route-2fb789d13c0a`, `eco-3a1b0b543d9d` (record: evaluator specials, every level laid again, section 7) |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass, among them the base outline's die area, 14,452 um2, setup +13.8 ps, hold +8.4 ps, power 18.92 mW, IR drop 0.46% (met) | sign-off of `final-46649bdb5945` with `--record`, commit 4f0bf07 (record: evaluator specials, every level laid again) |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL in a full run: 26 checks pass, DRC, LVS, routing, IR drop, levels, power (168.98 mW), gate-level simulation, equivalence, coverage and mutants among them; failed: slack (setup -12.9 ps, hold -2.4 ps, one endpoint each) and clocks (60.96 ps clock slew on one pin at the typical corner, against 60 ps); electrical open on 23 slew pins up to 0.3351 ns (not met) | full sign-off of `final-29a6c88c4f1e` with `--record`, commit 8c5aabf (record: evaluator specials, every level laid again) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL in a full run: 26 checks pass, DRC, LVS, routing, IR drop, levels, power (169.29 mW), gate-level simulation, equivalence, coverage and mutants among them; setup passes (+18.7 ps); failed: slack on hold (-8.1 ps, one endpoint); open: clocks (62.9 ps clock slew on one pin at the typical corner, against 60 ps) and electrical (37 slew pins at the far ends of row crossings, up to 0.3464 ns) (not met) | full sign-off of `final-cd2c84d00b8c` with `--record`, commit 399c184 (record: evaluator specials, every level laid again, section 7) |
 
 Both levels are routed in detail. The top is timed on the partition's
 views, and flat timing checks that against both netlists. Every SRAM figure
@@ -124,19 +126,19 @@ The partition's core is 49.4% used in its routed layout
 
 ### Known misses and weaknesses
 
-- The top is not signed off. Its layout on the present partition,
-  `final-29a6c88c4f1e`, fails its full sign-off (SIGNOFF FAIL, 26 checks
-  pass) on three items (record:
-  evaluator specials, every level laid again): setup -12.9 ps on the path
-  from `wave_ready` to `u_part0/slice_ready`, whose crossing the ECO
-  stage's full route lengthened after its search had read +36.0 ps; hold
-  -2.4 ps at the fast corner on `quad_data[12]` to
-  `u_packer/g_entry[0].data[12]`; and clock slew at the typical corner of
-  60.96 ps on one clock pin against 60 ps. Electrical stays open on 23 slew
-  pins at the slow corner, worst 0.3351 ns at the far end of a row
-  crossing. Each item is listed in the pending list with its figure. Double
-  M7 spacing on the crossings in the ECO's full route made its first pass
-  about four times slower and was taken out; it belongs in the route stage.
+- The top is not signed off. Its layout `final-cd2c84d00b8c` fails its
+  full sign-off (SIGNOFF FAIL, 26 checks pass; record: evaluator specials,
+  every level laid again, section 7) on hold, -8.1 ps at the fast corner
+  on `quad_data[12]` to `u_packer/g_entry[0].data[12]`, whose two data
+  cells are already the slowest flavour, so only a delay cell with new
+  wires would mend it. Clocks stay open on one pin at 62.9 ps of slew at
+  the typical corner, and electrical on 37 slew pins, each at the far end
+  of a row crossing whose BUFx8 driver the ECO search had read at 150 ps or
+  less and left, and whose slew the ECO's full route then more than
+  doubled. Each item is in the pending list. Double M7 spacing on the
+  crossings made the first detailed pass about four times slower, in the
+  ECO's full route in an earlier round and in the route stage in this one,
+  and was taken out both times.
 - The ECO stage's detailed route of only the changed nets stopped on
   DRT-1231 in three runs, at scan enable pins that the edits had not
   touched. The apply session now removes every signal and clock wire,
@@ -149,24 +151,23 @@ The partition's core is 49.4% used in its routed layout
   up by name and skipped every cell with a bus index in its name, so the
   third round's swap figures cover only the other cells.
 - Flat timing of the top with the eight partition netlists
-  (`final-29a6c88c4f1e`) misses setup by 25.3 ps at the gate enable of
-  `u_part0` behind `slice_ready` in function mode at the slow corner,
-  where the top on the views reads -12.9 ps, and hold by 2.4 ps at the
-  fast corner on the same endpoint as the top on the views. The
+  (`final-cd2c84d00b8c`) misses setup by 1.8 ps at the output
+  `wave_data[289]` in function mode at the slow corner, where the top on
+  the views reads +18.7 ps, and hold by 8.1 ps at the fast corner on the
+  same endpoint as the top on the views. The
   partition's views are written at a 0 ps input transition and without the
   5% derates, so the top on the views is optimistic at every partition pin.
   Shift mode meets setup, and the minimum input budgets hold with at least
-  3.4 ps of margin at the fast corner.
-- The reduced outline is not laid out on the present RTL yet. The reduced
-  partition's first layout on it failed electrical at sign-off on a
-  126-load net of the slice queue (0.43 ns of slew), so its tree stage now
-  splits nets of over 64 loads; the layout built with that change still
-  fails electrical on 27 pins up to 0.327 ns, on a long 35-load net, and
-  the reduced top on its views had not finished its run when this README
-  was written (record: evaluator specials, every level laid again). The rows
-  above that name `final-53b2c0612445` and the reduced tops of the seventh
-  and eighth rounds are of the RTL before commit 25e95e6. The hand-off
-  folders of the seventh round are of that RTL too. No release has been
+  3.8 ps of margin at the fast corner.
+- The reduced top is not laid out on the present RTL. The reduced
+  partition on it is signed off (`final-6f434929b7ea`); the reduced top on
+  its views routed with 0 violations, but its ECO stage's full route was
+  still converging at the stop (record: evaluator specials, every level
+  laid again, section 7.4). The rows above that name the reduced tops of
+  the seventh and eighth rounds are of the RTL before commit 25e95e6. The
+  hand-off folders of both partitions and of the base top are made from
+  this round's layouts by `make part-handoff`, `make part-handoff-reduced`
+  and `make top-handoff`; the reduced top's is not. No release has been
   made.
 - The review of the slice queue change (C2) made the gate enable count as
   closed only once the routed partition met setup there, which it does
