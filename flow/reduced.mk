@@ -225,13 +225,19 @@ RTOP_FLOORPLAN_KEY := $(call reduced_key,$(RTOP_NETLIST_KEY) $(TOP_FLOORPLAN_KEY
 RTOP_PLACE_KEY     := $(call reduced_key,$(RTOP_FLOORPLAN_KEY),$(TOP_PLACE_FILES))
 RTOP_CTS_KEY       := $(call reduced_key,$(RTOP_PLACE_KEY) $(RTOP_LAYOUT_CORES),$(TOP_CTS_FILES))
 RTOP_ROUTE_KEY     := $(call reduced_key,$(RTOP_CTS_KEY),$(TOP_ROUTE_FILES))
-RTOP_ECO_KEY       := $(call reduced_key,$(RTOP_ROUTE_KEY),$(TOP_ECO_FILES))
+# The reduced top's ECO routes only the changed nets (eco_fix_apply.tcl):
+# the full route of eco_apply.tcl stayed near 300 violations, nearly all
+# shorts on M6 at the partitions' edges, from its 20th to its 28th pass
+# (eco-3a1b0b543d9d, stopped)
+RTOP_ECO_FILES     := $(TOP_HOOKS)/eco.tcl $(TOP_HOOKS)/eco_fix_apply.tcl $(TOP_HOOKS)/detail_route.tcl
+RTOP_ECO_KEY       := $(call reduced_key,$(RTOP_ROUTE_KEY),$(RTOP_ECO_FILES))
 RTOP_TRIM_KEY      := $(call reduced_key,$(RTOP_ECO_KEY),$(TOP_TRIM_FILES))
+RTOP_FIX_KEY       := $(call reduced_key,$(RTOP_TRIM_KEY),$(TOP_FIX_FILES))
 RTOP_GDS_KEY       := $(shell $(TOP_PYTHON) $(TOP_ROOT)/scripts/gds_key.py $(wildcard $(RTOP_PART_VIEWS)/alp_part.gds) || echo error)
 ifeq ($(lastword $(RTOP_GDS_KEY)),error)
 $(error scripts/gds_key.py could not read the partition's GDS)
 endif
-RTOP_FINAL_KEY     := $(call reduced_key,$(RTOP_TRIM_KEY) $(RTOP_GDS_KEY),$(TOP_FINAL_FILES) $(TOP_ROOT)/scripts/gds_key.py)
+RTOP_FINAL_KEY     := $(call reduced_key,$(RTOP_FIX_KEY) $(RTOP_GDS_KEY),$(TOP_FINAL_FILES) $(TOP_ROOT)/scripts/gds_key.py)
 
 RTOP_HOOKS_DIR     := $(RTOP_OUT)/hooks-$(RTOP_HOOKS_KEY)
 RTOP_NETLIST_DIR   := $(RTOP_OUT)/netlist-$(RTOP_NETLIST_KEY)
@@ -241,6 +247,7 @@ RTOP_CTS_DIR       := $(RTOP_OUT)/cts-$(RTOP_CTS_KEY)
 RTOP_ROUTE_DIR     := $(RTOP_OUT)/route-$(RTOP_ROUTE_KEY)
 RTOP_ECO_DIR       := $(RTOP_OUT)/eco-$(RTOP_ECO_KEY)
 RTOP_TRIM_DIR      := $(RTOP_OUT)/trim-$(RTOP_TRIM_KEY)
+RTOP_FIX_DIR       := $(RTOP_OUT)/fix-$(RTOP_FIX_KEY)
 RTOP_FINAL_DIR     := $(RTOP_OUT)/final-$(RTOP_FINAL_KEY)
 RTOP_HOOKS         := $(RTOP_HOOKS_DIR)/flow/pessac_alp
 
@@ -326,7 +333,8 @@ $(RTOP_ROUTE_DIR)/route.done: $(RTOP_ROUTE_DIR)/global_route.done | $(RTOP_HOOKS
 $(RTOP_ECO_DIR)/eco.done: $(RTOP_ROUTE_DIR)/route.done | $(RTOP_HOOKS_DIR)/hooks.done
 	$(call top_seed,$(RTOP_ROUTE_DIR),$(RTOP_ECO_DIR),5_route.odb 5_route.sdc)
 	$(call rtop_run,$(RTOP_ECO_DIR),run RUN_SCRIPT=$(RTOP_HOOKS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco,$(TOP_HOOKS)/layout.mk,$(RTOP_LAYOUT_CORES))
-	$(call rtop_run,$(RTOP_ECO_DIR),run RUN_SCRIPT=$(RTOP_HOOKS)/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply,$(TOP_HOOKS)/layout.mk,$(RTOP_LAYOUT_CORES))
+	$(call rtop_run,$(RTOP_ECO_DIR),run RUN_SCRIPT=$(RTOP_HOOKS)/eco_fix_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply \
+	  ECO_BASE=5_route ECO_SEARCH=5_4_eco_search ECO_OUT=5_eco,$(TOP_HOOKS)/layout.mk,$(RTOP_LAYOUT_CORES))
 	touch $@
 
 $(RTOP_TRIM_DIR)/trim.done: $(RTOP_ECO_DIR)/eco.done | $(RTOP_HOOKS_DIR)/hooks.done
@@ -335,16 +343,23 @@ $(RTOP_TRIM_DIR)/trim.done: $(RTOP_ECO_DIR)/eco.done | $(RTOP_HOOKS_DIR)/hooks.d
 	$(call rtop_run,$(RTOP_TRIM_DIR),run RUN_SCRIPT=$(RTOP_HOOKS)/eco_swap.tcl RUN_LOG_NAME_STEM=5_7_swap,$(TOP_HOOKS)/layout.mk,$(RTOP_LAYOUT_CORES))
 	touch $@
 
-$(RTOP_FINAL_DIR)/final.done: $(RTOP_TRIM_DIR)/trim.done | $(RTOP_HOOKS_DIR)/hooks.done
+$(RTOP_FIX_DIR)/fix.done: $(RTOP_TRIM_DIR)/trim.done | $(RTOP_HOOKS_DIR)/hooks.done
+	$(call top_seed,$(RTOP_TRIM_DIR),$(RTOP_FIX_DIR),5_trim.odb 5_trim.sdc)
+	$(call rtop_run,$(RTOP_FIX_DIR),run RUN_SCRIPT=$(RTOP_HOOKS)/eco_fix.tcl RUN_LOG_NAME_STEM=5_8_fix,$(TOP_HOOKS)/layout.mk,$(RTOP_LAYOUT_CORES))
+	$(call rtop_run,$(RTOP_FIX_DIR),run RUN_SCRIPT=$(RTOP_HOOKS)/eco_fix_apply.tcl RUN_LOG_NAME_STEM=5_9_fix_apply \
+	  ECO_BASE=5_trim ECO_SEARCH=5_8_fix_search ECO_OUT=5_fix,$(TOP_HOOKS)/layout.mk,$(RTOP_LAYOUT_CORES))
+	touch $@
+
+$(RTOP_FINAL_DIR)/final.done: $(RTOP_FIX_DIR)/fix.done | $(RTOP_HOOKS_DIR)/hooks.done
 	rm -rf $(RTOP_FINAL_DIR)
 	mkdir -p $(RTOP_FINAL_DIR)/$(TOP_RESULTS)
-	cp $(RTOP_TRIM_DIR)/$(TOP_RESULTS)/5_trim.odb $(RTOP_FINAL_DIR)/$(TOP_RESULTS)/5_route.odb
-	cp $(RTOP_TRIM_DIR)/$(TOP_RESULTS)/5_trim.sdc $(RTOP_FINAL_DIR)/$(TOP_RESULTS)/5_route.sdc
+	cp $(RTOP_FIX_DIR)/$(TOP_RESULTS)/5_fix.odb $(RTOP_FINAL_DIR)/$(TOP_RESULTS)/5_route.odb
+	cp $(RTOP_FIX_DIR)/$(TOP_RESULTS)/5_fix.sdc $(RTOP_FINAL_DIR)/$(TOP_RESULTS)/5_route.sdc
 	$(call rtop_run,$(RTOP_FINAL_DIR),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,$(TOP_HOOKS)/layout.mk,$(RTOP_LAYOUT_CORES))
 	touch $@
 
 .PHONY: top-reduced-floorplan top-reduced-place top-reduced-cts top-reduced-global-route top-reduced-route \
-  top-reduced-eco top-reduced-trim top-reduced-final
+  top-reduced-eco top-reduced-trim top-reduced-fix top-reduced-final
 top-reduced-floorplan: $(RTOP_FLOORPLAN_DIR)/floorplan.done
 	ln -sfn $(notdir $(RTOP_FLOORPLAN_DIR)) $(RTOP_OUT)/floorplan
 
@@ -365,7 +380,10 @@ top-reduced-eco: $(RTOP_ECO_DIR)/eco.done top-reduced-route
 top-reduced-trim: $(RTOP_TRIM_DIR)/trim.done top-reduced-eco
 	ln -sfn $(notdir $(RTOP_TRIM_DIR)) $(RTOP_OUT)/trim
 
-top-reduced-final: $(RTOP_FINAL_DIR)/final.done top-reduced-trim
+top-reduced-fix: $(RTOP_FIX_DIR)/fix.done top-reduced-trim
+	ln -sfn $(notdir $(RTOP_FIX_DIR)) $(RTOP_OUT)/fix
+
+top-reduced-final: $(RTOP_FINAL_DIR)/final.done top-reduced-fix
 	ln -sfn $(notdir $(RTOP_FINAL_DIR)) $(RTOP_OUT)/final
 
 # ==============================================================================

@@ -45,6 +45,8 @@ TOP_CTS_FILES       := $(TOP_HOOKS)/cts.tcl $(TOP_HOOKS)/restitch.tcl
 TOP_ROUTE_FILES     := $(TOP_HOOKS)/route.tcl $(TOP_HOOKS)/layout.mk
 TOP_ECO_FILES       := $(TOP_HOOKS)/eco.tcl $(TOP_HOOKS)/eco_apply.tcl $(TOP_HOOKS)/detail_route.tcl
 TOP_TRIM_FILES      := $(TOP_HOOKS)/eco_trim.tcl $(TOP_HOOKS)/eco_vt.tcl $(TOP_HOOKS)/eco_swap.tcl
+TOP_FIX_FILES       := $(TOP_HOOKS)/eco_fix.tcl $(TOP_HOOKS)/eco_fix_apply.tcl $(TOP_HOOKS)/eco_vt.tcl \
+  $(TOP_HOOKS)/detail_route.tcl
 TOP_FINAL_FILES     := $(TOP_HOOKS)/final.tcl
 
 TOP_SYNTH_KEY     := $(call top_key,$(TOP_RTL),$(TOP_RTL) $(TOP_SDC) $(TOP_CONFIG) $(TOP_HOOKS)/top_files.py \
@@ -55,12 +57,13 @@ TOP_CTS_KEY       := $(call top_key,$(TOP_PLACE_KEY),$(TOP_CTS_FILES))
 TOP_ROUTE_KEY     := $(call top_key,$(TOP_CTS_KEY),$(TOP_ROUTE_FILES))
 TOP_ECO_KEY       := $(call top_key,$(TOP_ROUTE_KEY),$(TOP_ECO_FILES))
 TOP_TRIM_KEY      := $(call top_key,$(TOP_ECO_KEY),$(TOP_TRIM_FILES))
+TOP_FIX_KEY       := $(call top_key,$(TOP_TRIM_KEY),$(TOP_FIX_FILES))
 # The partition's GDS counts by its content without the dates written in it
 TOP_GDS_KEY       := $(shell $(TOP_PYTHON) $(TOP_ROOT)/scripts/gds_key.py $(wildcard $(TOP_PART_VIEWS)/alp_part.gds) || echo error)
 ifeq ($(lastword $(TOP_GDS_KEY)),error)
 $(error scripts/gds_key.py could not read the partition's GDS)
 endif
-TOP_FINAL_KEY     := $(call top_key,$(TOP_TRIM_KEY) $(TOP_GDS_KEY),$(TOP_FINAL_FILES) $(TOP_ROOT)/scripts/gds_key.py)
+TOP_FINAL_KEY     := $(call top_key,$(TOP_FIX_KEY) $(TOP_GDS_KEY),$(TOP_FINAL_FILES) $(TOP_ROOT)/scripts/gds_key.py)
 
 TOP_SYNTH_DIR     := $(TOP_OUT)/synth-$(TOP_SYNTH_KEY)
 TOP_FLOORPLAN_DIR := $(TOP_OUT)/floorplan-$(TOP_FLOORPLAN_KEY)
@@ -69,6 +72,7 @@ TOP_CTS_DIR       := $(TOP_OUT)/cts-$(TOP_CTS_KEY)
 TOP_ROUTE_DIR     := $(TOP_OUT)/route-$(TOP_ROUTE_KEY)
 TOP_ECO_DIR       := $(TOP_OUT)/eco-$(TOP_ECO_KEY)
 TOP_TRIM_DIR      := $(TOP_OUT)/trim-$(TOP_TRIM_KEY)
+TOP_FIX_DIR       := $(TOP_OUT)/fix-$(TOP_FIX_KEY)
 TOP_FINAL_DIR     := $(TOP_OUT)/final-$(TOP_FINAL_KEY)
 
 # Runs ORFS steps in a stage folder and records their time in seconds
@@ -138,16 +142,25 @@ $(TOP_TRIM_DIR)/trim.done: $(TOP_ECO_DIR)/eco.done
 	$(call top_run,$(TOP_TRIM_DIR),run RUN_SCRIPT=$(TOP_HOOKS)/eco_swap.tcl RUN_LOG_NAME_STEM=5_7_swap,$(TOP_HOOKS)/layout.mk,$(TOP_LAYOUT_CORES))
 	touch $@
 
-$(TOP_FINAL_DIR)/final.done: $(TOP_TRIM_DIR)/trim.done
+# New, resized and reconnected cells on the trimmed database, with only the
+# changed nets routed again
+$(TOP_FIX_DIR)/fix.done: $(TOP_TRIM_DIR)/trim.done
+	$(call top_seed,$(TOP_TRIM_DIR),$(TOP_FIX_DIR),5_trim.odb 5_trim.sdc)
+	$(call top_run,$(TOP_FIX_DIR),run RUN_SCRIPT=$(TOP_HOOKS)/eco_fix.tcl RUN_LOG_NAME_STEM=5_8_fix,$(TOP_HOOKS)/layout.mk,$(TOP_LAYOUT_CORES))
+	$(call top_run,$(TOP_FIX_DIR),run RUN_SCRIPT=$(TOP_HOOKS)/eco_fix_apply.tcl RUN_LOG_NAME_STEM=5_9_fix_apply \
+	  ECO_BASE=5_trim ECO_SEARCH=5_8_fix_search ECO_OUT=5_fix,$(TOP_HOOKS)/layout.mk,$(TOP_LAYOUT_CORES))
+	touch $@
+
+$(TOP_FINAL_DIR)/final.done: $(TOP_FIX_DIR)/fix.done
 	rm -rf $(TOP_FINAL_DIR)
 	mkdir -p $(TOP_FINAL_DIR)/$(TOP_RESULTS)
-	cp $(TOP_TRIM_DIR)/$(TOP_RESULTS)/5_trim.odb $(TOP_FINAL_DIR)/$(TOP_RESULTS)/5_route.odb
-	cp $(TOP_TRIM_DIR)/$(TOP_RESULTS)/5_trim.sdc $(TOP_FINAL_DIR)/$(TOP_RESULTS)/5_route.sdc
+	cp $(TOP_FIX_DIR)/$(TOP_RESULTS)/5_fix.odb $(TOP_FINAL_DIR)/$(TOP_RESULTS)/5_route.odb
+	cp $(TOP_FIX_DIR)/$(TOP_RESULTS)/5_fix.sdc $(TOP_FINAL_DIR)/$(TOP_RESULTS)/5_route.sdc
 	$(call top_run,$(TOP_FINAL_DIR),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,$(TOP_HOOKS)/layout.mk,$(TOP_LAYOUT_CORES))
 	touch $@
 
 # Each target points a stable name at the stage folder it used
-.PHONY: top-synth top-floorplan top-place top-cts top-global-route top-route top-eco top-trim top-final
+.PHONY: top-synth top-floorplan top-place top-cts top-global-route top-route top-eco top-trim top-fix top-final
 top-synth: $(TOP_SYNTH_DIR)/synth.done
 	ln -sfn $(notdir $(TOP_SYNTH_DIR)) $(TOP_OUT)/synth
 
@@ -171,7 +184,10 @@ top-eco: $(TOP_ECO_DIR)/eco.done top-route
 top-trim: $(TOP_TRIM_DIR)/trim.done top-eco
 	ln -sfn $(notdir $(TOP_TRIM_DIR)) $(TOP_OUT)/trim
 
-top-final: $(TOP_FINAL_DIR)/final.done top-trim
+top-fix: $(TOP_FIX_DIR)/fix.done top-trim
+	ln -sfn $(notdir $(TOP_FIX_DIR)) $(TOP_OUT)/fix
+
+top-final: $(TOP_FINAL_DIR)/final.done top-fix
 	ln -sfn $(notdir $(TOP_FINAL_DIR)) $(TOP_OUT)/final
 
 # ==============================================================================
