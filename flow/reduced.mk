@@ -346,8 +346,9 @@ $(RTOP_TRIM_DIR)/trim.done: $(RTOP_ECO_DIR)/eco.done | $(RTOP_HOOKS_DIR)/hooks.d
 $(RTOP_FIX_DIR)/fix.done: $(RTOP_TRIM_DIR)/trim.done | $(RTOP_HOOKS_DIR)/hooks.done
 	$(call top_seed,$(RTOP_TRIM_DIR),$(RTOP_FIX_DIR),5_trim.odb 5_trim.sdc)
 	$(call rtop_run,$(RTOP_FIX_DIR),run RUN_SCRIPT=$(RTOP_HOOKS)/eco_fix.tcl RUN_LOG_NAME_STEM=5_8_fix,$(TOP_HOOKS)/layout.mk,$(RTOP_LAYOUT_CORES))
+	$(call rtop_run,$(RTOP_FIX_DIR),run RUN_SCRIPT=$(RTOP_HOOKS)/eco_fix_ndr.tcl RUN_LOG_NAME_STEM=5_8_fix_ndr,$(TOP_HOOKS)/layout.mk,$(RTOP_LAYOUT_CORES))
 	$(call rtop_run,$(RTOP_FIX_DIR),run RUN_SCRIPT=$(RTOP_HOOKS)/eco_fix_apply.tcl RUN_LOG_NAME_STEM=5_9_fix_apply \
-	  ECO_BASE=5_trim ECO_SEARCH=5_8_fix_search ECO_OUT=5_fix,$(TOP_HOOKS)/layout.mk,$(RTOP_LAYOUT_CORES))
+	  ECO_BASE=5_trim_wide ECO_SEARCH=5_8_fix_search ECO_OUT=5_fix,$(TOP_HOOKS)/layout.mk,$(RTOP_LAYOUT_CORES))
 	touch $@
 
 $(RTOP_FINAL_DIR)/final.done: $(RTOP_FIX_DIR)/fix.done | $(RTOP_HOOKS_DIR)/hooks.done

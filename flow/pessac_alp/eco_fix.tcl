@@ -117,6 +117,7 @@ utl::info FLW 993 "$moved_clocks register clock pins moved to a nearer sibling l
 # to 310 ps). A crossing over 250 ps here gets a BUFx24 driver, and one that
 # has it gets the fastest flavour.
 set crossing_limit 250.0
+set wide_crossings {}
 set crossings_upsized 0
 set crossings_faster 0
 foreach net [$block getNets] {
@@ -141,6 +142,7 @@ foreach net [$block getNets] {
   if {$size ne "24"} {
     replace_cell [$driver getName] BUFx24_ASAP7_75t_$flavour
     incr crossings_upsized
+    lappend wide_crossings [$net getName]
     utl::info FLW 995 "[$net getName]: [$driver getName] $master to BUFx24_ASAP7_75t_$flavour,\
       worst load [format %.1f $worst] ps"
   } elseif {$flavour ne "SL"} {
@@ -152,6 +154,22 @@ foreach net [$block getNets] {
 }
 utl::info FLW 996 "$crossings_upsized crossing drivers upsized, $crossings_faster made the fastest flavour"
 
+# A wider driver does not take every crossing under the limit: here
+# output1445/A read 320.6 ps with BUFx24_SL on the extracted wire, where
+# BUFx8_SL had given 346.4 ps. Nine tenths of a crossing's capacitance is
+# coupling to the crossings on the adjacent tracks (seventh round record),
+# and its 194 um of M7 have 2.7 kOhm. The crossings whose drivers are
+# upsized here lose their wires in the apply session anyway, so they are
+# routed again at double width and spacing: eco_fix_ndr.tcl gives them the
+# rule on the routed database, from this list. Every crossing at double
+# spacing made the route stage's first pass three times as long
+# (route-bba77b76c45e); these are a few dozen nets.
+set file [open $reports/5_8_fix_wide.txt w]
+foreach name $wide_crossings {
+  puts $file $name
+}
+close $file
+
 # Every net is estimated from placement and the extraction is read over the
 # estimates, as in eco.tcl, so that a net that the repairs below change gets
 # a placement estimate. It comes after the edits above, since the estimator
@@ -162,6 +180,12 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 read_spef -corner slow $results/5_8_fix_start.spef
 read_spef -corner fast $results/5_8_fix_start.spef
+
+# Slew. In final-cd2c84d00b8c the scan enable net10368 (68 pins, driven by
+# load_slew10369, a BUFx24_SL) read up to 322.7 ps at the fast corner, at
+# sign-off and here on its extracted wire; the ECO search's repair had left
+# it, since the apply session's full route gave it a new wire.
+repair_design -slew_margin 10 -cap_margin 10 -verbose
 
 # ============================================================================
 # Hold

@@ -45,7 +45,8 @@ TOP_CTS_FILES       := $(TOP_HOOKS)/cts.tcl $(TOP_HOOKS)/restitch.tcl
 TOP_ROUTE_FILES     := $(TOP_HOOKS)/route.tcl $(TOP_HOOKS)/layout.mk
 TOP_ECO_FILES       := $(TOP_HOOKS)/eco.tcl $(TOP_HOOKS)/eco_apply.tcl $(TOP_HOOKS)/detail_route.tcl
 TOP_TRIM_FILES      := $(TOP_HOOKS)/eco_trim.tcl $(TOP_HOOKS)/eco_vt.tcl $(TOP_HOOKS)/eco_swap.tcl
-TOP_FIX_FILES       := $(TOP_HOOKS)/eco_fix.tcl $(TOP_HOOKS)/eco_fix_apply.tcl $(TOP_HOOKS)/eco_vt.tcl \
+TOP_FIX_FILES       := $(TOP_HOOKS)/eco_fix.tcl $(TOP_HOOKS)/eco_fix_ndr.tcl $(TOP_HOOKS)/eco_fix_apply.tcl \
+  $(TOP_HOOKS)/eco_vt.tcl \
   $(TOP_HOOKS)/detail_route.tcl
 TOP_FINAL_FILES     := $(TOP_HOOKS)/final.tcl
 
@@ -147,8 +148,9 @@ $(TOP_TRIM_DIR)/trim.done: $(TOP_ECO_DIR)/eco.done
 $(TOP_FIX_DIR)/fix.done: $(TOP_TRIM_DIR)/trim.done
 	$(call top_seed,$(TOP_TRIM_DIR),$(TOP_FIX_DIR),5_trim.odb 5_trim.sdc)
 	$(call top_run,$(TOP_FIX_DIR),run RUN_SCRIPT=$(TOP_HOOKS)/eco_fix.tcl RUN_LOG_NAME_STEM=5_8_fix,$(TOP_HOOKS)/layout.mk,$(TOP_LAYOUT_CORES))
+	$(call top_run,$(TOP_FIX_DIR),run RUN_SCRIPT=$(TOP_HOOKS)/eco_fix_ndr.tcl RUN_LOG_NAME_STEM=5_8_fix_ndr,$(TOP_HOOKS)/layout.mk,$(TOP_LAYOUT_CORES))
 	$(call top_run,$(TOP_FIX_DIR),run RUN_SCRIPT=$(TOP_HOOKS)/eco_fix_apply.tcl RUN_LOG_NAME_STEM=5_9_fix_apply \
-	  ECO_BASE=5_trim ECO_SEARCH=5_8_fix_search ECO_OUT=5_fix,$(TOP_HOOKS)/layout.mk,$(TOP_LAYOUT_CORES))
+	  ECO_BASE=5_trim_wide ECO_SEARCH=5_8_fix_search ECO_OUT=5_fix,$(TOP_HOOKS)/layout.mk,$(TOP_LAYOUT_CORES))
 	touch $@
 
 $(TOP_FINAL_DIR)/final.done: $(TOP_FIX_DIR)/fix.done
