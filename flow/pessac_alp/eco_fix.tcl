@@ -187,6 +187,57 @@ read_spef -corner fast $results/5_8_fix_start.spef
 # it, since the apply session's full route gave it a new wire.
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 
+# The repair above left net10368 as it was (fix-724fb27fea85: no net
+# repaired, 10 slew violations before and after, the scan enable's pins among
+# them). A net that still reads over split_limit at any corner, and has at
+# least eight loads, is split: the half of its loads farthest from its
+# driver move to a new buffer at their centre.
+set split_limit 300.0
+set split_cell BUFx12_ASAP7_75t_SL
+set splits 0
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch] || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+  set driver ""
+  set loads {}
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      continue
+    }
+    set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {$pin eq ""} continue
+    lappend loads [list $iterm $pin]
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  if {$driver eq "" || $worst <= $split_limit || [llength $loads] < 8} continue
+  lassign [$driver getLocation] dx dy
+  set ranked {}
+  foreach entry $loads {
+    lassign [[lindex $entry 0] getInst] inst
+    lassign [$inst getLocation] x y
+    lappend ranked [list [expr {abs($x - $dx) + abs($y - $dy)}] $x $y [lindex $entry 1]]
+  }
+  set far [lrange [lsort -real -decreasing -index 0 $ranked] 0 [expr {[llength $ranked] / 2 - 1}]]
+  set pins {}
+  set sx 0.0
+  set sy 0.0
+  foreach entry $far {
+    lassign $entry distance x y pin
+    lappend pins $pin
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+  }
+  set cx [ord::dbu_to_microns [expr {round($sx / [llength $far])}]]
+  set cy [ord::dbu_to_microns [expr {round($sy / [llength $far])}]]
+  insert_buffer -buffer_cell $split_cell -net [$net getName] -load_pins $pins -location [list $cx $cy] \
+    -buffer_name eco_fix_split$splits
+  utl::info FLW 954 [format "%s: %d loads, worst %.1f ps; the farthest %d moved to %s eco_fix_split%d at %.1f, %.1f um" \
+    [$net getName] [llength $loads] $worst [llength $pins] $split_cell $splits $cx $cy]
+  incr splits
+}
+utl::info FLW 953 "$splits nets split"
+
 # ============================================================================
 # Hold
 # ============================================================================
