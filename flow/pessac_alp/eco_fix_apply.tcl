@@ -211,7 +211,8 @@ foreach property $default_vias {
 # Only the changed nets lose their wires. The detailed router can stop on a
 # pin without an access point (DRT-1231) on a net that the edits did not
 # touch (eco-0ed8edcb86fd, sixth round): the nets of that pin's cell then
-# lose their wires too and the route runs again, at most six times.
+# lose their wires too and the route runs again, at most six times, and
+# then the whole top is routed again.
 proc destroy_wire {net} {
   if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
     return 0
@@ -238,9 +239,21 @@ for {set attempt 1} {$attempt <= 6} {incr attempt} {
     set routed 1
     break
   }
-  if {![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+  # The error that reaches Tcl carries only its number (fix-2d04e8f46719:
+  # "DRT-1231"), so the pin is read from the last such line of this
+  # session's log
+  if {$message ne "DRT-1231"} {
     error $message
   }
+  set log [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
+  set file [open $log]
+  set text [read $file]
+  close $file
+  set found [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+  if {![llength $found]} {
+    error "DRT-1231 with no pin named in $log"
+  }
+  set pin_name [lindex $found end]
   set split [string last / $pin_name]
   set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
   if {$inst eq "NULL"} {
@@ -252,8 +265,16 @@ for {set attempt 1} {$attempt <= 6} {incr attempt} {
   }
   utl::warn FLW 982 "Attempt $attempt: $pin_name had no access point, wires of $count nets of its cell removed"
 }
+# After six stops, every signal and clock net loses its wires, as in
+# eco_apply.tcl, and the whole top is routed from the guides
 if {!$routed} {
-  error "The detailed route stopped six times on pins without access points"
+  set removed_wires 0
+  foreach net [$block getNets] {
+    incr removed_wires [destroy_wire $net]
+  }
+  utl::warn FLW 981 "Six stops on pins without access points: wires of all $removed_wires remaining nets removed"
+  detailed_route -output_drc $reports/$::env(ECO_OUT)_drc.rpt -output_maze $results/$::env(ECO_OUT)_maze.log \
+    -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
 }
 
 if {[check_antennas]} {
