@@ -225,11 +225,22 @@ proc destroy_wire {net} {
   return 1
 }
 
+# ECO_ROUTE = full routes every net again from its guides, as eco_apply.tcl
+# does: fix-1ceb3e15b76b, routing the 96 changed nets of the base top's fix
+# stage alone, stopped with DRT-1231 at 60% and 80% of its first pass, each
+# time on a scan pin of a register that no edit had touched.
 set removed_wires 0
-foreach name [dict keys $::changed] {
-  incr removed_wires [destroy_wire [$block findNet $name]]
+if {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "full"} {
+  foreach net [$block getNets] {
+    incr removed_wires [destroy_wire $net]
+  }
+  utl::info FLW 974 "Wires of all $removed_wires routed nets removed, guides kept"
+} else {
+  foreach name [dict keys $::changed] {
+    incr removed_wires [destroy_wire [$block findNet $name]]
+  }
+  utl::info FLW 974 "Wires of $removed_wires changed nets removed"
 }
-utl::info FLW 974 "Wires of $removed_wires changed nets removed"
 
 source [file join [file dirname [info script]] detail_route.tcl]
 set routed 0

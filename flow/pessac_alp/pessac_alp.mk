@@ -143,14 +143,14 @@ $(TOP_TRIM_DIR)/trim.done: $(TOP_ECO_DIR)/eco.done
 	$(call top_run,$(TOP_TRIM_DIR),run RUN_SCRIPT=$(TOP_HOOKS)/eco_swap.tcl RUN_LOG_NAME_STEM=5_7_swap,$(TOP_HOOKS)/layout.mk,$(TOP_LAYOUT_CORES))
 	touch $@
 
-# New, resized and reconnected cells on the trimmed database, with only the
-# changed nets routed again
+# New, resized and reconnected cells on the trimmed database, routed again
+# in full from the guides (ECO_ROUTE = full)
 $(TOP_FIX_DIR)/fix.done: $(TOP_TRIM_DIR)/trim.done
 	$(call top_seed,$(TOP_TRIM_DIR),$(TOP_FIX_DIR),5_trim.odb 5_trim.sdc)
 	$(call top_run,$(TOP_FIX_DIR),run RUN_SCRIPT=$(TOP_HOOKS)/eco_fix.tcl RUN_LOG_NAME_STEM=5_8_fix,$(TOP_HOOKS)/layout.mk,$(TOP_LAYOUT_CORES))
 	$(call top_run,$(TOP_FIX_DIR),run RUN_SCRIPT=$(TOP_HOOKS)/eco_fix_ndr.tcl RUN_LOG_NAME_STEM=5_8_fix_ndr,$(TOP_HOOKS)/layout.mk,$(TOP_LAYOUT_CORES))
 	$(call top_run,$(TOP_FIX_DIR),run RUN_SCRIPT=$(TOP_HOOKS)/eco_fix_apply.tcl RUN_LOG_NAME_STEM=5_9_fix_apply \
-	  ECO_BASE=5_trim_wide ECO_SEARCH=5_8_fix_search ECO_OUT=5_fix,$(TOP_HOOKS)/layout.mk,$(TOP_LAYOUT_CORES))
+	  ECO_BASE=5_trim_wide ECO_SEARCH=5_8_fix_search ECO_OUT=5_fix ECO_ROUTE=full,$(TOP_HOOKS)/layout.mk,$(TOP_LAYOUT_CORES))
 	touch $@
 
 $(TOP_FINAL_DIR)/final.done: $(TOP_FIX_DIR)/fix.done
