@@ -114,9 +114,15 @@ utl::info FLW 993 "$moved_clocks register clock pins moved to a nearer sibling l
 # crossings read over 250 ps at their far end: 41 with BUFx8_SL drivers
 # (up to 346 ps, against 0.32 ns allowed), which the ECO search had read at
 # 150 ps or less on the route stage's wires, and 58 with BUFx24 drivers (up
-# to 310 ps). A crossing over 250 ps here gets a BUFx24 driver, and one that
-# has it gets the fastest flavour.
-set crossing_limit 250.0
+# to 310 ps). This stage's first layout (final-5ba90756da6e) upsized the
+# crossings over 250 ps and routed the top again in full; at its sign-off
+# three crossings with BUFx8_L drivers read 0.333 ns, of which output569/A
+# and output1135/A had read 243 ps before, while of the 549 crossings with
+# BUFx24 drivers in the two layouts none read over 310 ps. So a crossing
+# over upsize_limit gets a BUFx24 driver, and one over wide_limit the
+# fastest flavour and, in eco_fix_ndr.tcl, double width and spacing.
+set upsize_limit 150.0
+set wide_limit 250.0
 set wide_crossings {}
 set crossings_upsized 0
 set crossings_faster 0
@@ -133,19 +139,25 @@ foreach net [$block getNets] {
       set worst [get_property $pin slew_max]
     }
   }
-  if {$driver eq "" || $worst <= $crossing_limit} continue
+  if {$driver eq "" || $worst <= $upsize_limit} continue
   set master [[$driver getMaster] getName]
   if {![regexp {^BUFx([0-9a-z]+)_ASAP7_75t_(SL|R|L)$} $master -> size flavour]} {
     utl::warn FLW 994 "[$net getName]: driver [$driver getName] is no buffer, left at [format %.1f $worst] ps"
     continue
   }
+  set wide [expr {$worst > $wide_limit}]
+  if {$wide} {
+    set flavour SL
+  }
   if {$size ne "24"} {
     replace_cell [$driver getName] BUFx24_ASAP7_75t_$flavour
     incr crossings_upsized
-    lappend wide_crossings [$net getName]
+    if {$wide} {
+      lappend wide_crossings [$net getName]
+    }
     utl::info FLW 995 "[$net getName]: [$driver getName] $master to BUFx24_ASAP7_75t_$flavour,\
       worst load [format %.1f $worst] ps"
-  } elseif {$flavour ne "SL"} {
+  } elseif {$wide && $flavour ne [lindex [split $master _] end]} {
     replace_cell [$driver getName] BUFx24_ASAP7_75t_SL
     incr crossings_faster
     utl::info FLW 995 "[$net getName]: [$driver getName] $master to BUFx24_ASAP7_75t_SL,\
@@ -158,12 +170,11 @@ utl::info FLW 996 "$crossings_upsized crossing drivers upsized, $crossings_faste
 # output1445/A read 320.6 ps with BUFx24_SL on the extracted wire, where
 # BUFx8_SL had given 346.4 ps. Nine tenths of a crossing's capacitance is
 # coupling to the crossings on the adjacent tracks (seventh round record),
-# and its 194 um of M7 have 2.7 kOhm. The crossings whose drivers are
-# upsized here lose their wires in the apply session anyway, so they are
-# routed again at double width and spacing: eco_fix_ndr.tcl gives them the
-# rule on the routed database, from this list. Every crossing at double
-# spacing made the route stage's first pass three times as long
-# (route-bba77b76c45e); these are a few dozen nets.
+# and its 194 um of M7 have 2.7 kOhm. The crossings over wide_limit that
+# get a new driver here are routed again at double width and spacing:
+# eco_fix_ndr.tcl gives them the rule on the routed database, from this
+# list. Every crossing at double spacing made the route stage's first pass
+# three times as long (route-bba77b76c45e); these are a few dozen nets.
 set file [open $reports/5_8_fix_wide.txt w]
 foreach name $wide_crossings {
   puts $file $name
