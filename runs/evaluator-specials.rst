@@ -425,3 +425,103 @@ round.
 - Reduced top: its layout, sign-off, ``make top-pins-reduced``, ``make
   flat-timing-reduced``, ``make netlist-sims-reduced`` and its hand-off.
 - Release: not run; the pending list is not empty.
+
+8. Fix stage
+============
+
+This round ran on the same RTL (commit 25e95e6), the same base partition
+(``final-46649bdb5945``) and the same route, ECO and trim stages of the base
+top (``route-f51a15be86aa``, ``eco-895e933d392c``, ``trim-288c5f340f7e``).
+It adds a stage after the trim and lays out the base top again from it.
+
+8.1 What the last layout's misses were
+--------------------------------------
+
+Scratch sessions (not committed) read the final database of
+``final-cd2c84d00b8c`` with the sign-off extraction of its slow corner:
+
+- The clock pin ``u_alloc/g_entry[63].slot[3]`` (68.9 ps at the slow
+  corner) hangs on a leaf buffer (BUFx12, SLVT, so the trim had no faster
+  flavour for it) that drives two registers, 16 um to each side. A sibling
+  leaf buffer on the same parent net stands 2.2 um from the register.
+- Of the 1,376 row crossings, 866 have BUFx8 drivers; 41 of them read
+  over 250 ps at the far end (up to 346.4 ps), and 239 over 150 ps. None
+  of the 508 crossings with BUFx24 drivers read over 310.1 ps.
+- The scan enable net ``net10368`` (68 loads on ``load_slew10369``, a
+  BUFx24, SLVT) reads 322.7 ps at its loads at the fast corner, at
+  sign-off and on the flow's extraction; these are the fast corner's slew
+  pins besides the crossings.
+- The hold endpoint (``quad_data[12]``) has both data cells at the slowest
+  flavour and 373.6 ps of setup slack, so it needs a new cell.
+
+8.2 The fix stage
+-----------------
+
+``flow/pessac_alp/eco_fix.tcl`` searches on the trimmed database with its
+extraction, as the ECO search does, and writes an edited netlist and
+placement; ``eco_fix_ndr.tcl`` gives the listed crossings double width and
+spacing on the routed database; ``eco_fix_apply.tcl`` carries the edits over
+and routes. In order, the search:
+
+- moves a register clock pin over 64 ps (slow corner) to the nearest
+  sibling leaf, where that leaf's driver is nearer than its own;
+- gives a crossing over 150 ps a BUFx24 driver, and one over 250 ps the
+  fastest flavour and the double width and spacing rule (the first layout
+  of the stage used 250 ps for both, below);
+- runs ``repair_design`` and then splits a net of eight or more loads that
+  still reads over 300 ps at any corner, the farther half of its loads on
+  a new BUFx12 at their centre, since ``repair_design`` repaired nothing
+  there;
+- repairs hold to the flow's 10 ps margin with new cells, and puts a
+  buffer of the slowest flavour ahead of any data pin still under 0 ps.
+
+The apply session first routed only the changed nets (96 of them). It
+stopped with DRT-1231 at 60% and then 80% of its first pass
+(``fix-1ceb3e15b76b``), each time on a scan pin of a register that no edit
+had touched (``u_alloc/g_entry[25].attrs[2]/SI``,
+``u_packer/g_entry[1].data[43]/SE``), even after the nets of the first
+pin's cell had lost their wires. The error that reaches Tcl carries only
+its number, so the retry reads the pin from the session's log. The base top's
+fix stage now routes every net again from its guides (``ECO_ROUTE=full``),
+as the ECO stage does.
+
+8.3 First layout: crossings over 250 ps
+---------------------------------------
+
+.. code-block:: none
+
+   stage               folder               seconds  result
+   fix search          fix-84053e3f025a         156  setup +12.8 -> +16.0 ps, hold -9.0 -> +10.4 ps,
+                                                     1 clock pin moved, 41 crossing drivers upsized,
+                                                     25 made SLVT, net10368 split, 5 hold buffers
+   fix rule            fix-84053e3f025a          14  41 crossings at double width and spacing
+   fix apply, full     fix-84053e3f025a       2,639  0 violations
+   final               final-5ba90756da6e       340  setup +14.9 ps, hold +3.6 ps
+
+``signoff run signoff/pessac_alp.toml --only slack,clocks,electrical -j 3``
+on ``final-5ba90756da6e``: slack and clocks pass at every corner (setup
++14.9 ps, hold +7.6 ps, so the hold and clock slew rows of the pending
+list were removed); electrical fails on 3 pins at the slow corner, worst
+0.3336 ns at ``output1135/A`` and 0.3327 ns at ``output569/A``, far ends of
+crossings with BUFx8 drivers (LVT) that had read 243 ps on the trimmed
+database, under the stage's 250 ps. The full route moved them, where no
+crossing with a BUFx24 driver went over 310 ps in either layout, so the
+upsizing limit came down to 150 ps (commit 3165b63).
+
+``signoff run signoff/pessac_alp.toml -j 6 --record`` on
+``final-5ba90756da6e``, laid out by the flow of commit 9e7b2f1 (the next
+layout's fix stage was running beside it):
+
+.. code-block:: none
+
+   SIGNOFF OPEN pessac_alp (not signed off): 28 passed; open: electrical;
+     not applicable: frozen, antenna, rebuilt, faults, record
+   OPEN   electrical  slew/func/SS and slew/shift/SS: 3 pins over 0.32 ns, worst
+                      output1135/A 0.3336 ns, output569/A 0.3327 ns (pending row)
+   figures: setup +14.9 ps (slow), hold +7.6 ps (fast), clock slew 45.5 ps,
+            port skew 40.8 ps, power 169.31 mW, IR drop 0.74%, DRC 0,
+            40,887 cells placed
+
+Slack, clocks, DRC, LVS and the rest pass; the 37 slew pins, the clock pin
+and the hold endpoint of section 7 are mended, and the three crossings
+above are the only miss.

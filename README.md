@@ -237,4 +237,8 @@ with OpenROAD and Yosys, Verilator, Icarus Verilog, KLayout and Python 3.
 | `make signoff` | every level through the sign-off command |
 
 `build/` holds every result and can be deleted; `make` rebuilds it from the
-committed files.
+committed files. `eco/` holds the patches that the reduced outline's stages
+apply to copies of the hooks. `eco/retired/` holds ECO patches that no stage
+applies any longer, outside the build and CI, each with the commit at which
+it ran: `pessac_alp-reduced-route.patch`, the reduced top's second setup
+repair at global route, ran at commit 7985d52.
