@@ -233,11 +233,12 @@ RTOP_ECO_FILES     := $(TOP_HOOKS)/eco.tcl $(TOP_HOOKS)/eco_fix_apply.tcl $(TOP_
 RTOP_ECO_KEY       := $(call reduced_key,$(RTOP_ROUTE_KEY),$(RTOP_ECO_FILES))
 RTOP_TRIM_KEY      := $(call reduced_key,$(RTOP_ECO_KEY),$(TOP_TRIM_FILES))
 RTOP_FIX_KEY       := $(call reduced_key,$(RTOP_TRIM_KEY),$(TOP_FIX_FILES))
+RTOP_RETRIM_KEY    := $(call reduced_key,$(RTOP_FIX_KEY),$(TOP_RETRIM_FILES))
 RTOP_GDS_KEY       := $(shell $(TOP_PYTHON) $(TOP_ROOT)/scripts/gds_key.py $(wildcard $(RTOP_PART_VIEWS)/alp_part.gds) || echo error)
 ifeq ($(lastword $(RTOP_GDS_KEY)),error)
 $(error scripts/gds_key.py could not read the partition's GDS)
 endif
-RTOP_FINAL_KEY     := $(call reduced_key,$(RTOP_FIX_KEY) $(RTOP_GDS_KEY),$(TOP_FINAL_FILES) $(TOP_ROOT)/scripts/gds_key.py)
+RTOP_FINAL_KEY     := $(call reduced_key,$(RTOP_RETRIM_KEY) $(RTOP_GDS_KEY),$(TOP_FINAL_FILES) $(TOP_ROOT)/scripts/gds_key.py)
 
 RTOP_HOOKS_DIR     := $(RTOP_OUT)/hooks-$(RTOP_HOOKS_KEY)
 RTOP_NETLIST_DIR   := $(RTOP_OUT)/netlist-$(RTOP_NETLIST_KEY)
@@ -248,6 +249,7 @@ RTOP_ROUTE_DIR     := $(RTOP_OUT)/route-$(RTOP_ROUTE_KEY)
 RTOP_ECO_DIR       := $(RTOP_OUT)/eco-$(RTOP_ECO_KEY)
 RTOP_TRIM_DIR      := $(RTOP_OUT)/trim-$(RTOP_TRIM_KEY)
 RTOP_FIX_DIR       := $(RTOP_OUT)/fix-$(RTOP_FIX_KEY)
+RTOP_RETRIM_DIR    := $(RTOP_OUT)/retrim-$(RTOP_RETRIM_KEY)
 RTOP_FINAL_DIR     := $(RTOP_OUT)/final-$(RTOP_FINAL_KEY)
 RTOP_HOOKS         := $(RTOP_HOOKS_DIR)/flow/pessac_alp
 
@@ -351,16 +353,22 @@ $(RTOP_FIX_DIR)/fix.done: $(RTOP_TRIM_DIR)/trim.done | $(RTOP_HOOKS_DIR)/hooks.d
 	  ECO_BASE=5_trim_wide ECO_SEARCH=5_8_fix_search ECO_OUT=5_fix,$(TOP_HOOKS)/layout.mk,$(RTOP_LAYOUT_CORES))
 	touch $@
 
-$(RTOP_FINAL_DIR)/final.done: $(RTOP_FIX_DIR)/fix.done | $(RTOP_HOOKS_DIR)/hooks.done
+$(RTOP_RETRIM_DIR)/retrim.done: $(RTOP_FIX_DIR)/fix.done | $(RTOP_HOOKS_DIR)/hooks.done
+	$(call top_seed,$(RTOP_FIX_DIR),$(RTOP_RETRIM_DIR),5_fix.odb 5_fix.sdc)
+	$(call rtop_run,$(RTOP_RETRIM_DIR),run RUN_SCRIPT=$(RTOP_HOOKS)/eco_fix_trim.tcl RUN_LOG_NAME_STEM=5_10_fix_trim,$(TOP_HOOKS)/layout.mk,$(RTOP_LAYOUT_CORES))
+	$(call rtop_run,$(RTOP_RETRIM_DIR),run RUN_SCRIPT=$(RTOP_HOOKS)/eco_fix_swap.tcl RUN_LOG_NAME_STEM=5_11_fix_swap,$(TOP_HOOKS)/layout.mk,$(RTOP_LAYOUT_CORES))
+	touch $@
+
+$(RTOP_FINAL_DIR)/final.done: $(RTOP_RETRIM_DIR)/retrim.done | $(RTOP_HOOKS_DIR)/hooks.done
 	rm -rf $(RTOP_FINAL_DIR)
 	mkdir -p $(RTOP_FINAL_DIR)/$(TOP_RESULTS)
-	cp $(RTOP_FIX_DIR)/$(TOP_RESULTS)/5_fix.odb $(RTOP_FINAL_DIR)/$(TOP_RESULTS)/5_route.odb
-	cp $(RTOP_FIX_DIR)/$(TOP_RESULTS)/5_fix.sdc $(RTOP_FINAL_DIR)/$(TOP_RESULTS)/5_route.sdc
+	cp $(RTOP_RETRIM_DIR)/$(TOP_RESULTS)/5_fixed.odb $(RTOP_FINAL_DIR)/$(TOP_RESULTS)/5_route.odb
+	cp $(RTOP_RETRIM_DIR)/$(TOP_RESULTS)/5_fixed.sdc $(RTOP_FINAL_DIR)/$(TOP_RESULTS)/5_route.sdc
 	$(call rtop_run,$(RTOP_FINAL_DIR),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,$(TOP_HOOKS)/layout.mk,$(RTOP_LAYOUT_CORES))
 	touch $@
 
 .PHONY: top-reduced-floorplan top-reduced-place top-reduced-cts top-reduced-global-route top-reduced-route \
-  top-reduced-eco top-reduced-trim top-reduced-fix top-reduced-final
+  top-reduced-eco top-reduced-trim top-reduced-fix top-reduced-retrim top-reduced-final
 top-reduced-floorplan: $(RTOP_FLOORPLAN_DIR)/floorplan.done
 	ln -sfn $(notdir $(RTOP_FLOORPLAN_DIR)) $(RTOP_OUT)/floorplan
 
@@ -384,7 +392,10 @@ top-reduced-trim: $(RTOP_TRIM_DIR)/trim.done top-reduced-eco
 top-reduced-fix: $(RTOP_FIX_DIR)/fix.done top-reduced-trim
 	ln -sfn $(notdir $(RTOP_FIX_DIR)) $(RTOP_OUT)/fix
 
-top-reduced-final: $(RTOP_FINAL_DIR)/final.done top-reduced-fix
+top-reduced-retrim: $(RTOP_RETRIM_DIR)/retrim.done top-reduced-fix
+	ln -sfn $(notdir $(RTOP_RETRIM_DIR)) $(RTOP_OUT)/retrim
+
+top-reduced-final: $(RTOP_FINAL_DIR)/final.done top-reduced-fix top-reduced-retrim
 	ln -sfn $(notdir $(RTOP_FINAL_DIR)) $(RTOP_OUT)/final
 
 # ==============================================================================

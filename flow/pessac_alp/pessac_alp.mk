@@ -48,6 +48,7 @@ TOP_TRIM_FILES      := $(TOP_HOOKS)/eco_trim.tcl $(TOP_HOOKS)/eco_vt.tcl $(TOP_H
 TOP_FIX_FILES       := $(TOP_HOOKS)/eco_fix.tcl $(TOP_HOOKS)/eco_fix_ndr.tcl $(TOP_HOOKS)/eco_fix_apply.tcl \
   $(TOP_HOOKS)/eco_vt.tcl \
   $(TOP_HOOKS)/detail_route.tcl
+TOP_RETRIM_FILES    := $(TOP_HOOKS)/eco_fix_trim.tcl $(TOP_HOOKS)/eco_fix_swap.tcl $(TOP_HOOKS)/eco_vt.tcl
 TOP_FINAL_FILES     := $(TOP_HOOKS)/final.tcl
 
 TOP_SYNTH_KEY     := $(call top_key,$(TOP_RTL),$(TOP_RTL) $(TOP_SDC) $(TOP_CONFIG) $(TOP_HOOKS)/top_files.py \
@@ -59,12 +60,13 @@ TOP_ROUTE_KEY     := $(call top_key,$(TOP_CTS_KEY),$(TOP_ROUTE_FILES))
 TOP_ECO_KEY       := $(call top_key,$(TOP_ROUTE_KEY),$(TOP_ECO_FILES))
 TOP_TRIM_KEY      := $(call top_key,$(TOP_ECO_KEY),$(TOP_TRIM_FILES))
 TOP_FIX_KEY       := $(call top_key,$(TOP_TRIM_KEY),$(TOP_FIX_FILES))
+TOP_RETRIM_KEY    := $(call top_key,$(TOP_FIX_KEY),$(TOP_RETRIM_FILES))
 # The partition's GDS counts by its content without the dates written in it
 TOP_GDS_KEY       := $(shell $(TOP_PYTHON) $(TOP_ROOT)/scripts/gds_key.py $(wildcard $(TOP_PART_VIEWS)/alp_part.gds) || echo error)
 ifeq ($(lastword $(TOP_GDS_KEY)),error)
 $(error scripts/gds_key.py could not read the partition's GDS)
 endif
-TOP_FINAL_KEY     := $(call top_key,$(TOP_FIX_KEY) $(TOP_GDS_KEY),$(TOP_FINAL_FILES) $(TOP_ROOT)/scripts/gds_key.py)
+TOP_FINAL_KEY     := $(call top_key,$(TOP_RETRIM_KEY) $(TOP_GDS_KEY),$(TOP_FINAL_FILES) $(TOP_ROOT)/scripts/gds_key.py)
 
 TOP_SYNTH_DIR     := $(TOP_OUT)/synth-$(TOP_SYNTH_KEY)
 TOP_FLOORPLAN_DIR := $(TOP_OUT)/floorplan-$(TOP_FLOORPLAN_KEY)
@@ -74,6 +76,7 @@ TOP_ROUTE_DIR     := $(TOP_OUT)/route-$(TOP_ROUTE_KEY)
 TOP_ECO_DIR       := $(TOP_OUT)/eco-$(TOP_ECO_KEY)
 TOP_TRIM_DIR      := $(TOP_OUT)/trim-$(TOP_TRIM_KEY)
 TOP_FIX_DIR       := $(TOP_OUT)/fix-$(TOP_FIX_KEY)
+TOP_RETRIM_DIR    := $(TOP_OUT)/retrim-$(TOP_RETRIM_KEY)
 TOP_FINAL_DIR     := $(TOP_OUT)/final-$(TOP_FINAL_KEY)
 
 # Runs ORFS steps in a stage folder and records their time in seconds
@@ -153,16 +156,23 @@ $(TOP_FIX_DIR)/fix.done: $(TOP_TRIM_DIR)/trim.done
 	  ECO_BASE=5_trim_wide ECO_SEARCH=5_8_fix_search ECO_OUT=5_fix ECO_ROUTE=full,$(TOP_HOOKS)/layout.mk,$(TOP_LAYOUT_CORES))
 	touch $@
 
-$(TOP_FINAL_DIR)/final.done: $(TOP_FIX_DIR)/fix.done
+# Flavour swaps on the fix stage's extracted wires, which keep every wire
+$(TOP_RETRIM_DIR)/retrim.done: $(TOP_FIX_DIR)/fix.done
+	$(call top_seed,$(TOP_FIX_DIR),$(TOP_RETRIM_DIR),5_fix.odb 5_fix.sdc)
+	$(call top_run,$(TOP_RETRIM_DIR),run RUN_SCRIPT=$(TOP_HOOKS)/eco_fix_trim.tcl RUN_LOG_NAME_STEM=5_10_fix_trim,$(TOP_HOOKS)/layout.mk,$(TOP_LAYOUT_CORES))
+	$(call top_run,$(TOP_RETRIM_DIR),run RUN_SCRIPT=$(TOP_HOOKS)/eco_fix_swap.tcl RUN_LOG_NAME_STEM=5_11_fix_swap,$(TOP_HOOKS)/layout.mk,$(TOP_LAYOUT_CORES))
+	touch $@
+
+$(TOP_FINAL_DIR)/final.done: $(TOP_RETRIM_DIR)/retrim.done
 	rm -rf $(TOP_FINAL_DIR)
 	mkdir -p $(TOP_FINAL_DIR)/$(TOP_RESULTS)
-	cp $(TOP_FIX_DIR)/$(TOP_RESULTS)/5_fix.odb $(TOP_FINAL_DIR)/$(TOP_RESULTS)/5_route.odb
-	cp $(TOP_FIX_DIR)/$(TOP_RESULTS)/5_fix.sdc $(TOP_FINAL_DIR)/$(TOP_RESULTS)/5_route.sdc
+	cp $(TOP_RETRIM_DIR)/$(TOP_RESULTS)/5_fixed.odb $(TOP_FINAL_DIR)/$(TOP_RESULTS)/5_route.odb
+	cp $(TOP_RETRIM_DIR)/$(TOP_RESULTS)/5_fixed.sdc $(TOP_FINAL_DIR)/$(TOP_RESULTS)/5_route.sdc
 	$(call top_run,$(TOP_FINAL_DIR),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,$(TOP_HOOKS)/layout.mk,$(TOP_LAYOUT_CORES))
 	touch $@
 
 # Each target points a stable name at the stage folder it used
-.PHONY: top-synth top-floorplan top-place top-cts top-global-route top-route top-eco top-trim top-fix top-final
+.PHONY: top-synth top-floorplan top-place top-cts top-global-route top-route top-eco top-trim top-fix top-retrim top-final
 top-synth: $(TOP_SYNTH_DIR)/synth.done
 	ln -sfn $(notdir $(TOP_SYNTH_DIR)) $(TOP_OUT)/synth
 
@@ -189,7 +199,10 @@ top-trim: $(TOP_TRIM_DIR)/trim.done top-eco
 top-fix: $(TOP_FIX_DIR)/fix.done top-trim
 	ln -sfn $(notdir $(TOP_FIX_DIR)) $(TOP_OUT)/fix
 
-top-final: $(TOP_FINAL_DIR)/final.done top-fix
+top-retrim: $(TOP_RETRIM_DIR)/retrim.done top-fix
+	ln -sfn $(notdir $(TOP_RETRIM_DIR)) $(TOP_OUT)/retrim
+
+top-final: $(TOP_FINAL_DIR)/final.done top-retrim
 	ln -sfn $(notdir $(TOP_FINAL_DIR)) $(TOP_OUT)/final
 
 # ==============================================================================
