@@ -525,3 +525,105 @@ layout's fix stage was running beside it):
 Slack, clocks, DRC, LVS and the rest pass; the 37 slew pins, the clock pin
 and the hold endpoint of section 7 are mended, and the three crossings
 above are the only miss.
+
+8.4 Second layout: crossings over 150 ps, and a retrim
+------------------------------------------------------
+
+.. code-block:: none
+
+   stage               folder               seconds  result
+   fix search          fix-d72a036a84f5         171  setup +12.8 -> +16.0 ps, hold -9.0 -> +10.4 ps,
+                                                     1 clock pin moved, 239 crossing drivers upsized,
+                                                     25 made SLVT, net10368 split, 5 hold buffers
+   fix rule            fix-d72a036a84f5          15  41 crossings at double width and spacing
+   fix apply, full     fix-d72a036a84f5       2,926  264 masters changed, 230 cells placed or moved,
+                                                     492 nets with new guides; 0 violations
+   final               final-cde985befa5f        340  setup -2.4 ps (wave_data[268]), hold +2.7 ps
+
+``signoff run --only slack,clocks,electrical -j 3`` on
+``final-cde985befa5f``: slack, clocks and electrical pass at every corner
+(setup +3.0 ps, hold +3.6 ps, no slew pin over 0.32 ns), so the electrical
+row of the pending list was removed. The flow's final report read
+-2.4 ps at ``wave_data[268]``: ``u_part2/slice_data[12]``, its crossing's
+driver ``port_repeater_5542048`` (made a BUFx24, LVT, by this stage) and
+the port buffer ``output671`` (BUFx2, LVT, 183.9 ps behind the crossing).
+A retrim stage (``eco_fix_trim.tcl``, ``eco_fix_swap.tcl``, commit
+dd5194d) makes flavour swaps on the fix stage's extracted wires, setup to
+15 ps and hold to the flow's 10 ps, which keep every wire:
+
+.. code-block:: none
+
+   stage               folder               seconds  result
+   retrim search       retrim-62fef7415c3b      108  setup -2.4 -> +18.7 ps, hold +2.7 -> +10.0 ps;
+                                                     5 cells faster (both cells of wave_data[268]'s
+                                                     crossing among them), 4 slower
+   retrim swaps        retrim-62fef7415c3b       14  9 swaps on the routed database
+   final               final-c666c2be4d34       351  setup +18.7 ps, hold +10.0 ps
+
+``signoff run signoff/pessac_alp.toml -j 6 --record`` on
+``final-c666c2be4d34`` at commit 630b053 (pending list without the hold,
+clock slew and electrical rows):
+
+.. code-block:: none
+
+   SIGNOFF PASS pessac_alp: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   figures: setup +21.2 ps (slow), hold +11.9 ps (fast), clock slew 45.6 ps,
+            port skew 42.0 ps, power 169.41 mW, IR drop 0.74%, DRC 0,
+            40,887 cells placed, cell area 6,980.3 um2
+
+The top is signed off on the RTL of commit 25e95e6.
+
+8.5 Checks on the second layout
+-------------------------------
+
+``make flat-timing FLAT_THREADS=2`` on ``final-c666c2be4d34`` passes:
+
+.. code-block:: none
+
+   corner  mode   setup flat  setup top  hold flat  hold top  flat  budget margin
+   slow    func   5.1         21.2       14.4       14.4      met   58.1
+   slow    shift  808.9       808.9      14.4       14.4      met   58.1
+   fast    func   151.6       162.8      8.4        11.9      met   3.5
+   fast    shift  980.4       980.4      8.4        11.9      met   3.5
+
+The worst flat setup is the output ``wave_data[268]``, the endpoint that
+the retrim mended on the views; the worst flat hold is inside
+``u_part1``'s evaluator. ``make top-final-check`` passes (SLVT 24.0% of the
+top's 40,887 cells, 20.3% of the block); ``make netlist-sims`` passes on
+both levels (the top's nine chains of 57,435 flops shift in the routed
+netlist, and both self-tests report their planted faults). ``make
+top-handoff`` wrote the base top's hand-off folder from this layout.
+
+8.6 Reduced top
+---------------
+
+The reduced top's ECO stage ran from the same route stage
+(``route-2fb789d13c0a``) with the route of only the changed nets
+(``eco_fix_apply.tcl``, ``eco-8507cec67e4a``), since its full route
+(``eco-3a1b0b543d9d``, section 7.4) had stayed near 300 violations, nearly
+all M6 shorts at the partitions' edges (``u_part1`` and ``u_part2`` against
+``VDD``, ``VSS`` and the partition's obstruction), from its 20th to its
+28th pass. The search upsized 453 crossing drivers, and the apply session
+carried over 494 new cells, 493 new masters and 2,854 placed or moved
+cells, 5,301 nets with new guides. Its incremental global route of 4,119
+nets took about 25 minutes. The detailed route then stopped with DRT-1231
+after its second pass (4,003 violations) on
+``u_packer/g_entry[0].data[48]/SI``, and again after the retry's second
+pass (7,971) on ``u_tracker/g_record[7].mask[63]/SE``, neither cell
+touched by the edits. It was stopped in its third attempt to free the cores
+for the base top, so the reduced top has no final layout on this RTL.
+What these runs suggest, not tried: give the crossings BUFx24 drivers at
+placement (``ports.tcl``), so that the ECO search has few footprint
+changes and its full route stays near the route stage's.
+
+8.7 What is left
+----------------
+
+- Reduced top: its ECO stage's route (section 8.6), then its layout,
+  sign-off, ``make top-pins-reduced``, ``make flat-timing-reduced``, ``make
+  netlist-sims-reduced`` and its hand-off.
+- The wave issue latency after a ``wave_ready`` stall (pending list).
+- Release: not run; the pending list is not empty.
+- The base top's ECO and fix stages each route every net again; a route of
+  only the changed nets stopped on DRT-1231 in every run that tried it, and
+  the retry on the named pin did not get past it in two attempts.

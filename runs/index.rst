@@ -140,4 +140,13 @@ and the scratch runs of the closure round, which are read before it.
    pessac_alp flat, rd 10    flat timing   -1.8    \-          -8.1   \-        \-   \-          evaluator specials, every level laid again
    pessac_alp red. GR 7      global route  +12.3   0           +9.3   0         \-   \-          evaluator specials, every level laid again
    pessac_alp red. ECO 7     ECO           +41.3   0           +14.0  \-        \-   \-          evaluator specials, every level laid again
+   pessac_alp fix, rd 11     ECO           +16.0   0           +10.4  \-        \-   \-          evaluator specials, every level laid again
+   pessac_alp final, rd 11   final         +14.9   0           +3.6   \-        0    \-          evaluator specials, every level laid again
+   pessac_alp checks, rd 11  sign-off      +14.9   \-          +7.6   \-        0    6,928.4     evaluator specials, every level laid again
+   pessac_alp fix, rd 12     ECO           +16.0   0           +10.4  \-        \-   \-          evaluator specials, every level laid again
+   pessac_alp final, rd 12   final         -2.4    -2.4        +2.7   \-        0    \-          evaluator specials, every level laid again
+   pessac_alp retrim, rd 12  ECO           +18.7   0           +10.0  \-        \-   \-          evaluator specials, every level laid again
+   pessac_alp final, rd 13   final         +18.7   0           +10.0  \-        0    \-          evaluator specials, every level laid again
+   pessac_alp flat, rd 13    flat timing   +5.1    \-          +8.4   \-        \-   \-          evaluator specials, every level laid again
+   pessac_alp checks, rd 13  sign-off      +21.2   \-          +11.9  \-        0    6,980.3     evaluator specials, every level laid again
    ========================  ============  ======  ==========  =====  ========  ===  ==========  ====================================

@@ -29,16 +29,16 @@ alp_part-reduced,timed_endpoints,26584
 alp_part-reduced,wire_length_um,234140
 pessac_alp,bench_wave_cycles,18
 pessac_alp,bench_wave_issue_cycles,5
-pessac_alp,cell_area_um2,6928.37
+pessac_alp,cell_area_um2,6980.34
 pessac_alp,core_area_um2,159753
 pessac_alp,die_area_um2,159930
 pessac_alp,excepted_endpoints,356
 pessac_alp,exceptions,9
-pessac_alp,hold_slack_ns,0.007611
+pessac_alp,hold_slack_ns,0.011903
 pessac_alp,max_delays_ns,1.176
 pessac_alp,period_ns,1.176
-pessac_alp,power_mw,169.306
-pessac_alp,setup_slack_ns,0.014862
+pessac_alp,power_mw,169.411
+pessac_alp,setup_slack_ns,0.021178
 pessac_alp,synth_cells,26724
 pessac_alp,timed_endpoints,35340
-pessac_alp,wire_length_um,1.31541e+06
+pessac_alp,wire_length_um,1.31545e+06

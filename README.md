@@ -24,23 +24,24 @@ partitions, the south row mirrored, and the spine logic between them, with
 the crossbar multiplexers in two bands along the spine's centre line, the
 setup and allocation logic above them and the register block at the west
 end, drawn by `scripts/layout_picture.py`. The third is the routed top of
-run `final-cd2c84d00b8c` (327.6 x 488.2 um) with its partitions, drawn from
+run `final-c666c2be4d34` (327.6 x 488.2 um) with its partitions, drawn from
 its GDS by `make pictures`: the wave slices of both rows cross the south row on M7 side by
 side, the setup and quad inputs cross the north row in its middle, and the
 M7 straps stand every 10.8 um.
 
-The partition and the reduced partition are signed off; the top and the
-reduced top are not. The table below gives the
+The partition, the reduced partition and the top are signed off; the
+reduced top is not. The table below gives the
 specification's targets against what has been measured, with the run that
 measured each. The RTL last changed at commit 25e95e6, in the evaluator's
 handling of infinities and NaNs, and the bench, coverage and mutant figures
 are of that RTL. The partition's figures are from its layout
 `final-46649bdb5945`, built from synthesis on that RTL by the flow of
 commit c854af9, and its sign-off at commit 4f0bf07 (record: evaluator
-specials, every level laid again). The top's figures are from its layout `final-cd2c84d00b8c`, built on
-that partition by the flow of commit 399c184, and its full sign-off at
-that commit, in the same record's section 7. Figures named with
-`final-29a6c88c4f1e` are of the top's previous layout on the same RTL. Figures named with
+specials, every level laid again). The top's figures are from its layout `final-c666c2be4d34`, built on
+that partition by the flow of commit dd5194d, and its full sign-off at
+commit 630b053, in the same record's section 8. Figures named with
+`final-5ba90756da6e`, `final-cd2c84d00b8c` or `final-29a6c88c4f1e` are of
+the top's previous layouts on the same RTL. Figures named with
 `final-00f39008557f`, `final-b9c3fd89cf03` or `final-6a4463c6851d` are of
 earlier rounds' layouts, on the RTL before commit 25e95e6. The reduced
 partition's figures are from its layout `final-6f434929b7ea` on the present
@@ -70,21 +71,21 @@ and hold -4.7 ps on 2 endpoints (not met).
 | Mutants, top | 26 of 30, and 14 of 20 in control | 29 of 30, 20 of 20 | same run |
 | Mutants, partition | 26 of 30, and 14 of 20 in control | 30 of 30, 19 of 20 | partition sign-off of `final-46649bdb5945` |
 | Core clock, partition, slow corner | 1.176 ns, WNS within 59 ps at placement, 0 at sign-off | +86.6 ps at placement, +13.8 ps at sign-off (met) | `place-9c9907599d28`; partition sign-off of `final-46649bdb5945`, commit 4f0bf07 |
-| Core clock, top, slow corner | as above | +2.1 ps at global route after repair; +32.4 ps in the ECO search, +12.8 ps in the final report; +18.7 ps at sign-off (met); flat timing -1.8 ps at the output `wave_data[289]` (not met flat) | `route-f51a15be86aa`; `eco-895e933d392c`; `final-cd2c84d00b8c` and its sign-off; `make flat-timing` on it |
-| Hold at the fast corner | met | partition +8.4 ps at sign-off (met); top -8.1 ps at sign-off and flat on one endpoint, `quad_data[12]` to `u_packer/g_entry[0].data[12]` (not met); the slow corner's hold meets at sign-off (+8.6 ps) | partition sign-off of `final-46649bdb5945`; sign-off of `final-cd2c84d00b8c`; `make flat-timing` on it |
-| SLVT share | 28% of cells at most | partition 19.8% routed; top's own cells 23.9% and whole block 20.3% (met) | `make part-final-check` on `final-46649bdb5945`; `make top-final-check` on `final-cd2c84d00b8c` |
+| Core clock, top, slow corner | as above | +2.1 ps at global route after repair; +32.4 ps in the ECO search; +18.7 ps in the final report and +21.2 ps at sign-off (met); flat timing +5.1 ps at the output `wave_data[268]` (met flat) | `route-f51a15be86aa`; `eco-895e933d392c`; `final-c666c2be4d34` and its sign-off; `make flat-timing` on it |
+| Hold at the fast corner | met | partition +8.4 ps at sign-off (met); top +11.9 ps at sign-off (met), +8.4 ps flat, inside a partition (met) | partition sign-off of `final-46649bdb5945`; sign-off of `final-c666c2be4d34`; `make flat-timing` on it |
+| SLVT share | 28% of cells at most | partition 19.8% routed; top's own cells 24.0% and whole block 20.3% (met) | `make part-final-check` on `final-46649bdb5945`; `make top-final-check` on `final-c666c2be4d34` |
 | Partition utilization | 50% | 49.4% routed, core 74.304 x 187.92 um | `make part-final-check` on `final-46649bdb5945` |
 | Channels between partitions | 10 um at most | 5.184 um, checked by `scripts/check_floorplan.py` | `make top-floorplan-ci` |
-| Top routing congestion (review R7) | no overflow | overflow 0 at global route after repair, all 1,376 wires that cross a partition row straight on M7 (`make top-crossings`), detailed route ends with 0 violations, and every routing item passes at sign-off (met) | `route-f51a15be86aa`; sign-off of `final-cd2c84d00b8c` |
-| Scan chains | every flop but the synchronizers' first stages and the reset synchronizers' asynchronously reset second stages on a chain | partition: 2 chains of 3,202 flops, which shift in the routed netlist; top: 9 chains, each partition's two chains connected as the RTL connects them and then the top's flops, restitched by clock leaf, 57,428 flops, which shift in the routed netlist | `make netlist-sims` on `final-46649bdb5945` and `final-cd2c84d00b8c` |
+| Top routing congestion (review R7) | no overflow | overflow 0 at global route after repair, all 1,376 wires that cross a partition row straight on M7 (`make top-crossings`), detailed route ends with 0 violations, and every routing item passes at sign-off (met) | `route-f51a15be86aa`; sign-off of `final-c666c2be4d34` |
+| Scan chains | every flop but the synchronizers' first stages and the reset synchronizers' asynchronously reset second stages on a chain | partition: 2 chains of 3,202 flops, which shift in the routed netlist; top: 9 chains, each partition's two chains connected as the RTL connects them and then the top's flops, restitched by clock leaf, 57,435 flops, which shift in the routed netlist | `make netlist-sims` on `final-46649bdb5945` and `final-c666c2be4d34` |
 | No unknown control output after reset | four-state simulation | passes on the routed partition and the routed top | `make part-xprop-sim` and `make top-xprop-sim`, same runs |
 | Partition cells | about 22,000 | 30,242 at placement, interval 12 | `place-9b15bb9f532d` |
-| Top cells | about 16,000 | 40,881 routed without fill and taps, with port buffers, repeaters and hold buffers | `make top-final-check` on `final-cd2c84d00b8c` |
+| Top cells | about 16,000 | 40,887 routed without fill and taps, with port buffers, repeaters and hold buffers | `make top-final-check` on `final-c666c2be4d34` |
 | Constraints of both levels | the specification's budgets | `signoff run --early` passes (SIGNOFF PARTIAL, no failure) on both levels | `make ci` |
-| Static IR drop | 3% per rail, partition's share 1% | partition 0.46% on its worse rail; top: 0.74%, IR drop passes at sign-off against its 2% share (met) | partition sign-off of `final-46649bdb5945`; sign-off of `final-cd2c84d00b8c` |
-| Reduced outline | passes sign-off | reduced partition on the present RTL: SIGNOFF PASS, 29 checks, die area 13,467 um2, setup +13.8 ps, hold +13.0 ps, power 19.03 mW, IR drop 0.28%, pins equal to the base's (met); reduced top on it: routed with 0 violations and ECO search +41.3 / +14.0 ps, its ECO route unfinished, no final layout and no sign-off (not met). On the RTL before commit 25e95e6 the reduced top `final-1fc59e7d3733` gave setup +6.0 ps, hold -4.7 ps in `--only` runs | sign-off of `final-6f434929b7ea` with `--record`, commit d785954; `make part-pins-reduced`; `route-2fb789d13c0a`, `eco-3a1b0b543d9d` (record: evaluator specials, every level laid again, section 7) |
+| Static IR drop | 3% per rail, partition's share 1% | partition 0.46% on its worse rail; top: 0.74%, IR drop passes at sign-off against its 2% share (met) | partition sign-off of `final-46649bdb5945`; sign-off of `final-c666c2be4d34` |
+| Reduced outline | passes sign-off | reduced partition on the present RTL: SIGNOFF PASS, 29 checks, die area 13,467 um2, setup +13.8 ps, hold +13.0 ps, power 19.03 mW, IR drop 0.28%, pins equal to the base's (met); reduced top on it: routed with 0 violations and ECO search +41.3 / +14.0 ps, but its ECO stage's route did not finish in two attempts (full route stalled near 300 violations; route of the changed nets stopped on DRT-1231), so no final layout and no sign-off (not met). On the RTL before commit 25e95e6 the reduced top `final-1fc59e7d3733` gave setup +6.0 ps, hold -4.7 ps in `--only` runs | sign-off of `final-6f434929b7ea` with `--record`, commit d785954; `make part-pins-reduced`; `route-2fb789d13c0a`, `eco-3a1b0b543d9d`, `eco-8507cec67e4a` (record: evaluator specials, every level laid again, sections 7 and 8) |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass, among them the base outline's die area, 14,452 um2, setup +13.8 ps, hold +8.4 ps, power 18.92 mW, IR drop 0.46% (met) | sign-off of `final-46649bdb5945` with `--record`, commit 4f0bf07 (record: evaluator specials, every level laid again) |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL in a full run: 26 checks pass, DRC, LVS, routing, IR drop, levels, power (169.29 mW), gate-level simulation, equivalence, coverage and mutants among them; setup passes (+18.7 ps); failed: slack on hold (-8.1 ps, one endpoint); open: clocks (62.9 ps clock slew on one pin at the typical corner, against 60 ps) and electrical (37 slew pins at the far ends of row crossings, up to 0.3464 ns) (not met) | full sign-off of `final-cd2c84d00b8c` with `--record`, commit 399c184 (record: evaluator specials, every level laid again, section 7) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass, among them DRC, LVS, routing, IR drop (0.74%), clocks (clock slew 45.6 ps, port skew 42.0 ps), electrical, levels, power (169.41 mW), gate-level simulation, equivalence, coverage and mutants; setup +21.2 ps, hold +11.9 ps (met) | full sign-off of `final-c666c2be4d34` with `--record`, commit 630b053 (record: evaluator specials, every level laid again, section 8) |
 
 Both levels are routed in detail. The top is timed on the partition's
 views, and flat timing checks that against both netlists. Every SRAM figure
@@ -126,49 +127,57 @@ The partition's core is 49.4% used in its routed layout
 
 ### Known misses and weaknesses
 
-- The top is not signed off. Its layout `final-cd2c84d00b8c` fails its
-  full sign-off (SIGNOFF FAIL, 26 checks pass; record: evaluator specials,
-  every level laid again, section 7) on hold, -8.1 ps at the fast corner
-  on `quad_data[12]` to `u_packer/g_entry[0].data[12]`, whose two data
-  cells are already the slowest flavour, so only a delay cell with new
-  wires would mend it. Clocks stay open on one pin at 62.9 ps of slew at
-  the typical corner, and electrical on 37 slew pins, each at the far end
-  of a row crossing whose BUFx8 driver the ECO search had read at 150 ps or
-  less and left, and whose slew the ECO's full route then more than
-  doubled. Each item is in the pending list. Double M7 spacing on the
-  crossings made the first detailed pass about four times slower, in the
-  ECO's full route in an earlier round and in the route stage in this one,
-  and was taken out both times.
-- The ECO stage's detailed route of only the changed nets stopped on
-  DRT-1231 in three runs, at scan enable pins that the edits had not
-  touched. The apply session now removes every signal and clock wire,
-  keeps the guides and routes the whole top again (about 65 minutes at 8
-  threads), which ended with 0 violations. The ECO summary's first line,
-  the timer's worst setup over all corners, read -1632.1 ps with no
-  failing endpoint at either corner; its cause was not found.
+- The top's last layout needed a stage after the trim (record: evaluator
+  specials, every level laid again, section 8). Its search moves a slow
+  register clock pin to a nearer sibling leaf, gives row crossings over
+  150 ps a BUFx24 driver and those over 250 ps double width and spacing,
+  splits a net that `repair_design` left over 300 ps, and repairs hold with
+  new cells; its apply session then routes the whole top again, and a
+  retrim makes flavour swaps on the result. A crossing's far-end slew moves
+  by up to 90 ps from one full route to the next, because nine tenths of
+  its capacitance is coupling to its neighbours: two BUFx8 crossings that
+  read 243 ps before the stage's first layout read 0.333 ns after it
+  (`final-5ba90756da6e`), while no crossing with a BUFx24 driver read over
+  310 ps in any layout.
+- The detailed route of only the changed nets stopped on DRT-1231 at scan
+  pins of registers that no edit had touched, in every run that tried it:
+  three earlier ECO runs, the fix stage's first run (twice, after which the
+  nets of each named pin's cell lost their wires and it ran again), and the
+  reduced top's ECO (twice). The base top's ECO and fix stages therefore
+  route every net again from its guides, about 45 to 50 minutes at 8
+  threads each, which ended with 0 violations every time. The ECO
+  summary's first line, the timer's worst setup over all corners, read
+  -1632.1 ps with no failing endpoint at either corner in an earlier
+  round; its cause was not found.
 - The ECO stage and the trim stage after it look up cells of a timing path
   through the timer. Until the fourth round the flavour passes looked them
   up by name and skipped every cell with a bus index in its name, so the
   third round's swap figures cover only the other cells.
 - Flat timing of the top with the eight partition netlists
-  (`final-cd2c84d00b8c`) misses setup by 1.8 ps at the output
-  `wave_data[289]` in function mode at the slow corner, where the top on
-  the views reads +18.7 ps, and hold by 8.1 ps at the fast corner on the
-  same endpoint as the top on the views. The
+  (`final-c666c2be4d34`) meets at both corners in both modes, but with
+  less setup slack than the top on the views: +5.1 ps flat against
+  +21.2 ps at the output `wave_data[268]` in function mode at the slow
+  corner, and hold +8.4 ps flat against +11.9 ps at the fast corner. The
   partition's views are written at a 0 ps input transition and without the
   5% derates, so the top on the views is optimistic at every partition pin.
-  Shift mode meets setup, and the minimum input budgets hold with at least
-  3.8 ps of margin at the fast corner.
+  The minimum input budgets hold with at least 3.5 ps of margin at the
+  fast corner. The previous layout, `final-cd2c84d00b8c`, missed setup
+  flat by 1.8 ps.
 - The reduced top is not laid out on the present RTL. The reduced
   partition on it is signed off (`final-6f434929b7ea`); the reduced top on
-  its views routed with 0 violations, but its ECO stage's full route was
-  still converging at the stop (record: evaluator specials, every level
-  laid again, section 7.4). The rows above that name the reduced tops of
-  the seventh and eighth rounds are of the RTL before commit 25e95e6. The
-  hand-off folders of both partitions and of the base top are made from
-  this round's layouts by `make part-handoff`, `make part-handoff-reduced`
-  and `make top-handoff`; the reduced top's is not. No release has been
-  made.
+  its views routed with 0 violations (`route-2fb789d13c0a`), but its ECO
+  stage, whose search upsized 453 crossing drivers and moved 2,854 cells,
+  did not route: the full route stayed near 300 violations, nearly all M6
+  shorts at the partitions' edges, from its 20th to its 28th pass
+  (`eco-3a1b0b543d9d`), and the route of only its 5,301 changed nets
+  stopped twice on DRT-1231 (`eco-8507cec67e4a`); both were stopped
+  (record: evaluator specials, every level laid again, sections 7.4 and 8).
+  The rows above that name the reduced tops of the seventh and eighth
+  rounds are of the RTL before commit 25e95e6. The hand-off folders of
+  both partitions and of the base top are made from this round's layouts
+  by `make part-handoff`, `make part-handoff-reduced` and `make
+  top-handoff`; the reduced top's is not. No release has been made, since
+  the pending list is not empty.
 - The review of the slice queue change (C2) made the gate enable count as
   closed only once the routed partition met setup there, which it does
   (+15.1 ps in the final report of `final-46649bdb5945`, setup +13.8 ps at
