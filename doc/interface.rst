@@ -274,8 +274,8 @@ port transfer that causes it, when no quad, beat or close waits.
    last quad         the wave closes on the idle timeout at N + T + 2, where T is the
                      ``IDLE_TIMEOUT`` in force when the quad was packed
    ``FLUSH`` write   the wave closes at the fourth or fifth ``core_clk`` edge after
-                     the first ``fabric_clk`` edge of the write's data phase, and
-                     before that data phase ends
+                     the first ``fabric_clk`` edge of the write's data phase, and,
+                     at the rated clock frequencies, before that data phase ends
    retire            takes effect at N + 1
    word 0            sees the forming wave, the primitives waiting for their first
                      quad and the closed waves' reads as they stand after edge N - 1
@@ -481,7 +481,7 @@ a transfer while the logic behind it is in reset.
                                   in reset, or that has not ended 5 ``fabric_clk`` cycles after
                                   ``core_rst_n`` falls, ends with ERROR. One that ends before then
                                   may end with OKAY, and its read data is then from before the
-                                  reset. An access whose address phase comes before the fifth
+                                  reset. An access whose address phase is sampled before the fifth
                                   ``fabric_clk`` edge after the fourth ``core_clk`` edge after
                                   ``core_rst_n`` rises also ends with ERROR.
    ``fabric_rst_n`` low           From the third ``fabric_clk`` edge with the reset low, fabric
