@@ -215,21 +215,22 @@ REDUCED_PART_VIEWS ?= $(RPART_OUT)/views
 RTOP_OUT   := $(REDUCED_OUT)/pessac_alp
 RTOP_PART_VIEWS := $(abspath $(REDUCED_PART_VIEWS))
 RTOP_PATCH := $(TOP_ROOT)/eco/pessac_alp-reduced.patch
+RTOP_ECO_PATCH := $(TOP_ROOT)/eco/pessac_alp-reduced-eco.patch
 RTOP_VIEWS := $(addprefix $(RTOP_PART_VIEWS)/,alp_part.lef alp_part_slow.lib alp_part_fast.lib)
 RTOP_BASE_FLOORPLAN := $(TOP_FLOORPLAN_DIR)/$(TOP_RESULTS)/2_floorplan.odb
 
 RTOP_HOOKS_KEY     := $(call reduced_key,hooks,$(sort $(wildcard $(addprefix $(TOP_ROOT)/flow/,pessac_alp/*.tcl \
-  pessac_alp/*.mk pessac_alp/*.py common/*.tcl common/*.py))) $(TOP_ROOT)/flow/alp_part/pre_final.tcl $(RTOP_PATCH))
+  pessac_alp/*.mk pessac_alp/*.py common/*.tcl common/*.py))) $(TOP_ROOT)/flow/alp_part/pre_final.tcl $(RTOP_PATCH) $(RTOP_ECO_PATCH))
 RTOP_NETLIST_KEY   := $(call reduced_key,$(TOP_SYNTH_KEY) frozen,$(wildcard $(RTOP_VIEWS)))
 RTOP_FLOORPLAN_KEY := $(call reduced_key,$(RTOP_NETLIST_KEY) $(TOP_FLOORPLAN_KEY),$(TOP_FLOORPLAN_FILES) $(RTOP_PATCH))
 RTOP_PLACE_KEY     := $(call reduced_key,$(RTOP_FLOORPLAN_KEY),$(TOP_PLACE_FILES))
 RTOP_CTS_KEY       := $(call reduced_key,$(RTOP_PLACE_KEY) $(RTOP_LAYOUT_CORES),$(TOP_CTS_FILES))
 RTOP_ROUTE_KEY     := $(call reduced_key,$(RTOP_CTS_KEY),$(TOP_ROUTE_FILES))
-# The reduced top's ECO routes only the changed nets (eco_fix_apply.tcl):
-# the full route of eco_apply.tcl stayed near 300 violations, nearly all
-# shorts on M6 at the partitions' edges, from its 20th to its 28th pass
-# (eco-3a1b0b543d9d, stopped)
-RTOP_ECO_FILES     := $(TOP_HOOKS)/eco.tcl $(TOP_HOOKS)/eco_fix_apply.tcl $(TOP_HOOKS)/detail_route.tcl
+# The ECO patch keeps the north strip's cells in place in the ECO and fix
+# searches. It counts from the ECO stage on, so that the stages before it
+# keep their folders.
+RTOP_ECO_FILES     := $(TOP_HOOKS)/eco.tcl $(TOP_HOOKS)/eco_fix_apply.tcl $(TOP_HOOKS)/detail_route.tcl \
+  $(RTOP_ECO_PATCH)
 RTOP_ECO_KEY       := $(call reduced_key,$(RTOP_ROUTE_KEY),$(RTOP_ECO_FILES))
 RTOP_TRIM_KEY      := $(call reduced_key,$(RTOP_ECO_KEY),$(TOP_TRIM_FILES))
 RTOP_FIX_KEY       := $(call reduced_key,$(RTOP_TRIM_KEY),$(TOP_FIX_FILES))
@@ -292,6 +293,7 @@ $(RTOP_HOOKS_DIR)/hooks.done:
 	mkdir -p $(RTOP_HOOKS_DIR)/flow/alp_part
 	cp $(TOP_ROOT)/flow/alp_part/pre_final.tcl $(RTOP_HOOKS_DIR)/flow/alp_part/
 	patch -d $(RTOP_HOOKS_DIR) -p1 --no-backup-if-mismatch < $(RTOP_PATCH)
+	patch -d $(RTOP_HOOKS_DIR) -p1 --no-backup-if-mismatch < $(RTOP_ECO_PATCH)
 	touch $@
 
 # The frozen netlist read again with the reduced partition's abstract
@@ -336,7 +338,7 @@ $(RTOP_ECO_DIR)/eco.done: $(RTOP_ROUTE_DIR)/route.done | $(RTOP_HOOKS_DIR)/hooks
 	$(call top_seed,$(RTOP_ROUTE_DIR),$(RTOP_ECO_DIR),5_route.odb 5_route.sdc)
 	$(call rtop_run,$(RTOP_ECO_DIR),run RUN_SCRIPT=$(RTOP_HOOKS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco,$(TOP_HOOKS)/layout.mk,$(RTOP_LAYOUT_CORES))
 	$(call rtop_run,$(RTOP_ECO_DIR),run RUN_SCRIPT=$(RTOP_HOOKS)/eco_fix_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply \
-	  ECO_BASE=5_route ECO_SEARCH=5_4_eco_search ECO_OUT=5_eco,$(TOP_HOOKS)/layout.mk,$(RTOP_LAYOUT_CORES))
+	  ECO_BASE=5_route ECO_SEARCH=5_4_eco_search ECO_OUT=5_eco ECO_ROUTE=full,$(TOP_HOOKS)/layout.mk,$(RTOP_LAYOUT_CORES))
 	touch $@
 
 $(RTOP_TRIM_DIR)/trim.done: $(RTOP_ECO_DIR)/eco.done | $(RTOP_HOOKS_DIR)/hooks.done
@@ -350,7 +352,7 @@ $(RTOP_FIX_DIR)/fix.done: $(RTOP_TRIM_DIR)/trim.done | $(RTOP_HOOKS_DIR)/hooks.d
 	$(call rtop_run,$(RTOP_FIX_DIR),run RUN_SCRIPT=$(RTOP_HOOKS)/eco_fix.tcl RUN_LOG_NAME_STEM=5_8_fix,$(TOP_HOOKS)/layout.mk,$(RTOP_LAYOUT_CORES))
 	$(call rtop_run,$(RTOP_FIX_DIR),run RUN_SCRIPT=$(RTOP_HOOKS)/eco_fix_ndr.tcl RUN_LOG_NAME_STEM=5_8_fix_ndr,$(TOP_HOOKS)/layout.mk,$(RTOP_LAYOUT_CORES))
 	$(call rtop_run,$(RTOP_FIX_DIR),run RUN_SCRIPT=$(RTOP_HOOKS)/eco_fix_apply.tcl RUN_LOG_NAME_STEM=5_9_fix_apply \
-	  ECO_BASE=5_trim_wide ECO_SEARCH=5_8_fix_search ECO_OUT=5_fix,$(TOP_HOOKS)/layout.mk,$(RTOP_LAYOUT_CORES))
+	  ECO_BASE=5_trim_wide ECO_SEARCH=5_8_fix_search ECO_OUT=5_fix ECO_ROUTE=full,$(TOP_HOOKS)/layout.mk,$(RTOP_LAYOUT_CORES))
 	touch $@
 
 $(RTOP_RETRIM_DIR)/retrim.done: $(RTOP_FIX_DIR)/fix.done | $(RTOP_HOOKS_DIR)/hooks.done
