@@ -112,6 +112,8 @@ pictures:
 	  doc/images/alp_part_routed.png 500 40/0 50/0 60/0
 	$(PYTHON_EXE) scripts/gds_picture.py $(BUILD)/pessac_alp/final/$(TOP_RESULTS)/6_final.gds $(PICTURE_LAYERS) \
 	  doc/images/pessac_alp_routed.png 700 40/0 60/0 70/0
+	$(PYTHON_EXE) scripts/gds_picture.py $(BUILD)/reduced/pessac_alp/final/$(TOP_RESULTS)/6_final.gds $(PICTURE_LAYERS) \
+	  doc/images/pessac_alp_reduced_routed.png 700 40/0 60/0 70/0
 
 clean:
 	rm -rf $(BUILD)/alp_part $(BUILD)/pessac_alp $(BUILD)/bench $(BUILD)/ci $(BUILD)/netlist $(BUILD)/flat

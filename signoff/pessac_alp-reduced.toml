@@ -20,14 +20,13 @@ gds = "build/reduced/pessac_alp/final/results/asap7/pessac_alp/base/6_final.gds"
 # Outline change
 # ==============================================================================
 
-# North pins move down with the edge and keep their x and order, and the
-# supply straps follow the die height, so those are left out of the pin
-# comparison
+# North pins move down with the edge and keep their x and order, so those
+# are left out of the pin comparison
 [frozen]
 start = "build/pessac_alp/final/results/asap7/pessac_alp/base/6_final.odb"
 keep = ["ports", "logic", "pins", "pin_order"]
-except = ["quad_*", "setup_*", "VDD", "VSS"]
-reason = "the reduced outline is laid out again from the base's synthesized netlist; the north edge moves 27.81 um south with its quad and setup pins, and the supply straps end at the new edge"
+except = ["quad_*", "setup_*"]
+reason = "the reduced outline is laid out again from the base's synthesized netlist; the north edge moves 27.81 um south with its quad and setup pins"
 
 # 327.618 x 460.35 um
 [[goal]]
