@@ -627,3 +627,153 @@ changes and its full route stays near the route stage's.
 - The base top's ECO and fix stages each route every net again; a route of
   only the changed nets stopped on DRT-1231 in every run that tried it, and
   the retry on the named pin did not get past it in two attempts.
+
+9. Reduced top
+==============
+
+This round ran on the same RTL (commit 25e95e6), the reduced partition's
+views of ``final-6f434929b7ea`` and the reduced top's route stage
+``route-2fb789d13c0a`` (0 violations). It changes the reduced top's ECO and
+fix stages only, through a second patch of the reduced outline's hooks.
+
+9.1 Why the ECO stage did not route
+-----------------------------------
+
+Scratch sessions (not committed) read the route stage's database and the
+search database of ``eco-3a1b0b543d9d``:
+
+- The north strip of the reduced outline holds five rows of cells above the
+  partitions (458.73 to 460.08 um). Under the 338 north pins (x 120.6 to
+  206.9 um) the route stage had filled them to about 77% with 336 port
+  buffers (BUFx8) and 297 hold buffers (HB4xp67), one or more between each
+  pin and its port buffer.
+- The search upsized 139 of those port buffers to BUFx24, and its
+  legalization, with every other cell locked, moved 206 of the strip's cells
+  by 10 um or more (4,322 um in all). The horizontal span of the wires from
+  each north pin through its hold and port buffers grew from 187 um to
+  4,200 um in all.
+- The apply session's incremental global route then ended with 1,862
+  overflows, 1,812 of them on M6, and the detailed router's last 300
+  violations were the resulting M6 segments over the partitions' obstruction
+  (``u_part1`` and ``u_part2`` at y 300 to 450 um). A full global route of
+  the same edits, run to test the guides alone, ended with 4,880 overflows,
+  2,502 of them in the gcells just below the strip.
+
+9.2 The change
+--------------
+
+``eco/pessac_alp-reduced-eco.patch`` (commit 3b72e17):
+
+- The ECO search moves each hold buffer between a north pin and its port
+  buffer to the far end of the pin's crossing, ahead of the repeater at the
+  spine's edge, where the spine has room. The path keeps the same cells.
+- In the legalization of the ECO and fix searches, the north strip's cells
+  are not locked, so that a widened cell pushes its neighbours aside rather
+  than moving away from its pin.
+- The apply session carries connection changes on don't-touch nets (the
+  crossings), and both apply sessions route every net again
+  (``ECO_ROUTE=full``), as the base top's do.
+
+On ``route-2fb789d13c0a`` the scratch search with this change moved 297
+hold buffers, upsized 331 crossing drivers (453 before, since the crossings
+now end at a hold buffer's smaller input), moved the strip's cells by
+16.7 um in all, and the incremental global route of its edits ended with
+no overflow.
+
+9.3 Layout
+----------
+
+.. code-block:: none
+
+   stage               folder               seconds  result
+   ECO search          eco-c718840a5e83         206  setup -37.6 -> +41.3 ps, hold -1.1 -> +14.0 ps,
+                                                     297 hold buffers moved, 331 crossing drivers upsized
+   ECO apply, full     eco-c718840a5e83       3,728  1,002 cells added, 307 removed, 2,954 placed or moved,
+                                                     5,682 nets with new guides, overflow 0;
+                                                     0 violations after 23 passes
+   trim                trim-e43223630c68        141  setup -6.6 -> +27.2 ps, hold +6.9 -> +10.4 ps,
+                                                     26 flavour swaps
+   fix search          fix-ff1d48317696         176  293 crossing drivers upsized, 35 made SLVT,
+                                                     strip cells moved 313 um in all, none by 5 um
+   fix rule            fix-ff1d48317696          15  36 crossings at double width and spacing
+   fix apply, full     fix-ff1d48317696       6,155  328 masters changed, 555 cells placed or moved,
+                                                     1,115 nets with new guides, overflow 0;
+                                                     0 violations after 36 passes
+   retrim              retrim-9be75ed67175      111  setup +21.8 ps, hold +5.6 -> +11.6 ps, 7 swaps
+   final               final-18e9a5f6c40a       330  setup +21.8 ps, hold +11.6 ps
+
+The fix search left one clock pin over its 64 ps limit at the slow corner,
+``u_gather/u_gate/u_icg`` (75.8 ps), which has no sibling leaf nearer than
+its own. Clock slew at sign-off passes (33.8 ps at the typical corner).
+
+9.4 Sign-off and checks
+-----------------------
+
+``signoff run signoff/pessac_alp-reduced.toml -j 6 --record`` on
+``final-18e9a5f6c40a`` at commit d45dfaa:
+
+.. code-block:: none
+
+   SIGNOFF FAIL pessac_alp-reduced (not signed off): 28 passed; failed: electrical; open: frozen;
+     not applicable: antenna, rebuilt, faults, record
+   FAIL   electrical  slew, both modes, every corner: 1 pin over 0.32 ns, u_part7/scan_en
+                      (0.3415 ns slow, 0.336 ns typical, 0.3339 ns fast)
+   OPEN   frozen      logic: 5751 changes, scan_out[0] to [4] and the flops' scan inputs
+   figures: setup +21.8 ps (slow), hold +11.8 ps (fast), clock slew 33.8 ps (typical),
+            port skew 23.0 ps, power 169.58 mW, IR drop 0.90% (VDD) and 0.93% (VSS),
+            DRC 0 (258 rules), die area 150,820 um2, cell area 6,914.1 um2
+
+Slack, clocks, routing, DRC, LVS, IR drop, power, the goals (the reduced
+die area among them), equivalence with the base's synthesized netlist,
+gate-level simulation, coverage and mutants pass.
+
+- Electrical: the scan enable pin of ``u_part7`` is the only pin over the
+  limit. Its net has a single load, so the fix stage, which splits nets of
+  eight or more loads, left it. A driver nearer the pin is the next step
+  (not run).
+- Frozen logic: the reduced top's scan chains are stitched again by clock
+  leaf after its own clock tree, while the reduced partition keeps the base
+  layout's order. A scratch comparison of the two netlists, each input
+  traced back through buffers, found 5,743 flop scan inputs and 6 partition
+  scan inputs with a different source; every other difference was a swap of
+  like pins or a clock tree load cell. Stitching the reduced top in the base
+  top's order needs its clock tree stage and every stage after it again
+  (not run).
+- ``VDD`` and ``VSS`` left the frozen table's exceptions, since no change
+  matched them and the check fails such a name. The first full run, with
+  them in, was stopped once ``--only frozen`` had shown this.
+
+Both misses are on the pending list. Other checks on ``final-18e9a5f6c40a``:
+
+.. code-block:: none
+
+   make top-reduced-final-check   pass: SLVT 23.9% of 40,751 top cells, 20.3% of the block
+   make top-pins-reduced          pass: 1,488 pins compared, 338 on the north edge (moved by
+                                  -27.810 um), 0 offending
+   make netlist-sims-reduced      pass: scan shift of both levels, four-state simulation,
+                                  both self-tests report their planted faults
+   make top-handoff-reduced       wrote build/handoff/reduced/
+   make flat-timing-reduced       fail (budget):
+
+   corner  mode   setup flat  setup top  hold flat  hold top  flat  budget margin
+   slow    func   6.5         21.8       14.4       14.4      met   38.8
+   slow    shift  802.0       802.0      14.4       14.4      met   38.8
+   fast    func   172.2       187.2      10.7       11.8      met   -7.4
+   fast    shift  975.3       975.3      10.7       11.8      met   -7.4
+
+Flat setup and hold are met; the partition's minimum input budget for
+``wr_data`` (49.0 ps) is missed at the fast corner, with an arrival of
+41.6 ps at ``u_part1/wr_data[16]``. The first flat run stopped on a
+partly written copy of the reduced partition's SPEF: ``make
+part-reduced-final`` copies the partition's final files each time it is
+made, and the hand-off target made it beside the flat run. The second run
+gave the table above.
+
+9.5 What is left
+----------------
+
+- Reduced top: the scan enable slew of ``u_part7``, the frozen logic item
+  (scan order) and the ``wr_data`` input budget in flat timing (pending
+  list). So the reduced outline is not signed off.
+- The wave issue latency after a ``wave_ready`` stall (pending list).
+- Release: not run; the pending list is not empty.

@@ -149,4 +149,9 @@ and the scratch runs of the closure round, which are read before it.
    pessac_alp final, rd 13   final         +18.7   0           +10.0  \-        0    \-          evaluator specials, every level laid again
    pessac_alp flat, rd 13    flat timing   +5.1    \-          +8.4   \-        \-   \-          evaluator specials, every level laid again
    pessac_alp checks, rd 13  sign-off      +21.2   \-          +11.9  \-        0    6,980.3     evaluator specials, every level laid again
+   pessac_alp red. ECO 8     ECO           +41.3   0           +14.0  0         \-   \-          evaluator specials, every level laid again
+   pessac_alp red. fix 8     ECO           +27.2   0           +10.4  0         \-   \-          evaluator specials, every level laid again
+   pessac_alp red. final 8   final         +21.8   0           +11.6  \-        0    \-          evaluator specials, every level laid again
+   pessac_alp red. flat 8    flat timing   +6.5    \-          +10.7  \-        \-   \-          evaluator specials, every level laid again
+   pessac_alp red. checks 8  sign-off      +21.8   \-          +11.8  \-        0    6,914.1     evaluator specials, every level laid again
    ========================  ============  ======  ==========  =====  ========  ===  ==========  ====================================
