@@ -216,11 +216,13 @@ RTOP_OUT   := $(REDUCED_OUT)/pessac_alp
 RTOP_PART_VIEWS := $(abspath $(REDUCED_PART_VIEWS))
 RTOP_PATCH := $(TOP_ROOT)/eco/pessac_alp-reduced.patch
 RTOP_ECO_PATCH := $(TOP_ROOT)/eco/pessac_alp-reduced-eco.patch
+RTOP_FIX_PATCH := $(TOP_ROOT)/eco/pessac_alp-reduced-fix.patch
 RTOP_VIEWS := $(addprefix $(RTOP_PART_VIEWS)/,alp_part.lef alp_part_slow.lib alp_part_fast.lib)
 RTOP_BASE_FLOORPLAN := $(TOP_FLOORPLAN_DIR)/$(TOP_RESULTS)/2_floorplan.odb
 
 RTOP_HOOKS_KEY     := $(call reduced_key,hooks,$(sort $(wildcard $(addprefix $(TOP_ROOT)/flow/,pessac_alp/*.tcl \
-  pessac_alp/*.mk pessac_alp/*.py common/*.tcl common/*.py))) $(TOP_ROOT)/flow/alp_part/pre_final.tcl $(RTOP_PATCH) $(RTOP_ECO_PATCH))
+  pessac_alp/*.mk pessac_alp/*.py common/*.tcl common/*.py))) $(TOP_ROOT)/flow/alp_part/pre_final.tcl $(RTOP_PATCH) $(RTOP_ECO_PATCH) \
+  $(RTOP_FIX_PATCH))
 RTOP_NETLIST_KEY   := $(call reduced_key,$(TOP_SYNTH_KEY) frozen,$(wildcard $(RTOP_VIEWS)))
 RTOP_FLOORPLAN_KEY := $(call reduced_key,$(RTOP_NETLIST_KEY) $(TOP_FLOORPLAN_KEY),$(TOP_FLOORPLAN_FILES) $(RTOP_PATCH))
 RTOP_PLACE_KEY     := $(call reduced_key,$(RTOP_FLOORPLAN_KEY),$(TOP_PLACE_FILES))
@@ -233,7 +235,10 @@ RTOP_ECO_FILES     := $(TOP_HOOKS)/eco.tcl $(TOP_HOOKS)/eco_fix_apply.tcl $(TOP_
   $(RTOP_ECO_PATCH)
 RTOP_ECO_KEY       := $(call reduced_key,$(RTOP_ROUTE_KEY),$(RTOP_ECO_FILES))
 RTOP_TRIM_KEY      := $(call reduced_key,$(RTOP_ECO_KEY),$(TOP_TRIM_FILES))
-RTOP_FIX_KEY       := $(call reduced_key,$(RTOP_TRIM_KEY),$(TOP_FIX_FILES))
+# The fix patch adds a repeater for far load pins and delay cells for the
+# partitions' minimum input budgets to the fix search. It counts from the
+# fix stage on.
+RTOP_FIX_KEY       := $(call reduced_key,$(RTOP_TRIM_KEY),$(TOP_FIX_FILES) $(RTOP_FIX_PATCH))
 RTOP_RETRIM_KEY    := $(call reduced_key,$(RTOP_FIX_KEY),$(TOP_RETRIM_FILES))
 RTOP_GDS_KEY       := $(shell $(TOP_PYTHON) $(TOP_ROOT)/scripts/gds_key.py $(wildcard $(RTOP_PART_VIEWS)/alp_part.gds) || echo error)
 ifeq ($(lastword $(RTOP_GDS_KEY)),error)
@@ -294,6 +299,7 @@ $(RTOP_HOOKS_DIR)/hooks.done:
 	cp $(TOP_ROOT)/flow/alp_part/pre_final.tcl $(RTOP_HOOKS_DIR)/flow/alp_part/
 	patch -d $(RTOP_HOOKS_DIR) -p1 --no-backup-if-mismatch < $(RTOP_PATCH)
 	patch -d $(RTOP_HOOKS_DIR) -p1 --no-backup-if-mismatch < $(RTOP_ECO_PATCH)
+	patch -d $(RTOP_HOOKS_DIR) -p1 --no-backup-if-mismatch < $(RTOP_FIX_PATCH)
 	touch $@
 
 # The frozen netlist read again with the reduced partition's abstract
