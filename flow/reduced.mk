@@ -197,6 +197,18 @@ part-scan-order-selftest: $(PART_FINAL_DIR)/final.done
 	    --edit $$case --expect-fail || exit 1; \
 	done
 
+# The top's order trace must fail on each bad case planted in the base final
+# layout
+RTOP_SCAN_ORDER_RUN = openroad -exit -no_splash -threads 1 $(RTOP_SCAN_ORDER_SCRIPT)
+
+.PHONY: top-scan-order-selftest
+top-scan-order-selftest: $(TOP_FINAL_DIR)/final.done
+	mkdir -p $(RTOP_OUT)
+	for case in $(TOP_ROOT)/tests/cases/top_scan_order/*.tcl; do \
+	  ORDER_ODB=$(TOP_FINAL_DIR)/$(TOP_RESULTS)/6_final.odb ORDER_OUT=$(RTOP_OUT)/scan_order_selftest.txt \
+	    ORDER_EDIT=$$case $(RTOP_SCAN_ORDER_RUN) || exit 1; \
+	done
+
 # ==============================================================================
 # Top
 # ==============================================================================
@@ -217,16 +229,25 @@ RTOP_PART_VIEWS := $(abspath $(REDUCED_PART_VIEWS))
 RTOP_PATCH := $(TOP_ROOT)/eco/pessac_alp-reduced.patch
 RTOP_ECO_PATCH := $(TOP_ROOT)/eco/pessac_alp-reduced-eco.patch
 RTOP_FIX_PATCH := $(TOP_ROOT)/eco/pessac_alp-reduced-fix.patch
+RTOP_CTS_PATCH := $(TOP_ROOT)/eco/pessac_alp-reduced-cts.patch
 RTOP_VIEWS := $(addprefix $(RTOP_PART_VIEWS)/,alp_part.lef alp_part_slow.lib alp_part_fast.lib)
 RTOP_BASE_FLOORPLAN := $(TOP_FLOORPLAN_DIR)/$(TOP_RESULTS)/2_floorplan.odb
 
 RTOP_HOOKS_KEY     := $(call reduced_key,hooks,$(sort $(wildcard $(addprefix $(TOP_ROOT)/flow/,pessac_alp/*.tcl \
   pessac_alp/*.mk pessac_alp/*.py common/*.tcl common/*.py))) $(TOP_ROOT)/flow/alp_part/pre_final.tcl $(RTOP_PATCH) $(RTOP_ECO_PATCH) \
-  $(RTOP_FIX_PATCH))
+  $(RTOP_FIX_PATCH) $(RTOP_CTS_PATCH))
 RTOP_NETLIST_KEY   := $(call reduced_key,$(TOP_SYNTH_KEY) frozen,$(wildcard $(RTOP_VIEWS)))
 RTOP_FLOORPLAN_KEY := $(call reduced_key,$(RTOP_NETLIST_KEY) $(TOP_FLOORPLAN_KEY),$(TOP_FLOORPLAN_FILES) $(RTOP_PATCH))
 RTOP_PLACE_KEY     := $(call reduced_key,$(RTOP_FLOORPLAN_KEY),$(TOP_PLACE_FILES))
-RTOP_CTS_KEY       := $(call reduced_key,$(RTOP_PLACE_KEY) $(RTOP_LAYOUT_CORES),$(TOP_CTS_FILES))
+# The clock tree stage stitches the chains in the order that
+# top_scan_order.tcl reads from the base final layout, so its key takes the
+# CTS patch, the script and the base final's key.
+RTOP_SCAN_ORDER_SCRIPT := $(TOP_ROOT)/scripts/top_scan_order.tcl
+RTOP_SCAN_ORDER_KEY    := $(call reduced_key,$(TOP_FINAL_KEY),$(RTOP_SCAN_ORDER_SCRIPT) $(TOP_HOOKS)/restitch.tcl \
+  $(TOP_ROOT)/flow/common/scan.tcl)
+RTOP_SCAN_ORDER        := $(RTOP_OUT)/scan_order-$(RTOP_SCAN_ORDER_KEY).txt
+RTOP_CTS_KEY       := $(call reduced_key,$(RTOP_PLACE_KEY) $(RTOP_LAYOUT_CORES) $(RTOP_SCAN_ORDER_KEY),$(TOP_CTS_FILES) \
+  $(RTOP_CTS_PATCH))
 RTOP_ROUTE_KEY     := $(call reduced_key,$(RTOP_CTS_KEY),$(TOP_ROUTE_FILES))
 # The ECO patch keeps the north strip's cells in place in the ECO and fix
 # searches. It counts from the ECO stage on, so that the stages before it
@@ -300,6 +321,7 @@ $(RTOP_HOOKS_DIR)/hooks.done:
 	patch -d $(RTOP_HOOKS_DIR) -p1 --no-backup-if-mismatch < $(RTOP_PATCH)
 	patch -d $(RTOP_HOOKS_DIR) -p1 --no-backup-if-mismatch < $(RTOP_ECO_PATCH)
 	patch -d $(RTOP_HOOKS_DIR) -p1 --no-backup-if-mismatch < $(RTOP_FIX_PATCH)
+	patch -d $(RTOP_HOOKS_DIR) -p1 --no-backup-if-mismatch < $(RTOP_CTS_PATCH)
 	touch $@
 
 # The frozen netlist read again with the reduced partition's abstract
@@ -323,10 +345,19 @@ $(RTOP_PLACE_DIR)/place.done: $(RTOP_FLOORPLAN_DIR)/floorplan.done | $(RTOP_HOOK
 	$(call rtop_run,$(RTOP_PLACE_DIR),run RUN_SCRIPT=$(RTOP_HOOKS)/report.tcl RUN_LOG_NAME_STEM=3_6_report)
 	touch $@
 
-$(RTOP_CTS_DIR)/cts.done: $(RTOP_PLACE_DIR)/place.done | $(RTOP_HOOKS_DIR)/hooks.done
+# Chain order of the base final layout
+$(RTOP_SCAN_ORDER): $(TOP_FINAL_DIR)/final.done
+	mkdir -p $(RTOP_OUT)
+	ORDER_ODB=$(TOP_FINAL_DIR)/$(TOP_RESULTS)/6_final.odb ORDER_OUT=$@.part $(RTOP_SCAN_ORDER_RUN)
+	mv $@.part $@
+
+# The order file and the hooks are in the stage's key, so the stage waits
+# for them without taking their dates
+$(RTOP_CTS_DIR)/cts.done: $(RTOP_PLACE_DIR)/place.done | $(RTOP_SCAN_ORDER) $(RTOP_HOOKS_DIR)/hooks.done
 	$(call rtop_tree_views,$(RTOP_PART_VIEWS))
 	$(call top_seed,$(RTOP_PLACE_DIR),$(RTOP_CTS_DIR),3_place.odb 3_place.sdc)
-	$(call rtop_run,$(RTOP_CTS_DIR),run RUN_SCRIPT=$(RTOP_HOOKS)/cts.tcl RUN_LOG_NAME_STEM=4_1_cts,,$(RTOP_LAYOUT_CORES))
+	$(call rtop_run,$(RTOP_CTS_DIR),run RUN_SCRIPT=$(RTOP_HOOKS)/cts.tcl RUN_LOG_NAME_STEM=4_1_cts \
+	  TOP_SCAN_ORDER=$(RTOP_SCAN_ORDER),,$(RTOP_LAYOUT_CORES))
 	touch $@
 
 $(RTOP_ROUTE_DIR)/global_route.done: $(RTOP_CTS_DIR)/cts.done | $(RTOP_HOOKS_DIR)/hooks.done
