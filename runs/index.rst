@@ -154,4 +154,11 @@ and the scratch runs of the closure round, which are read before it.
    pessac_alp red. final 8   final         +21.8   0           +11.6  \-        0    \-          evaluator specials, every level laid again
    pessac_alp red. flat 8    flat timing   +6.5    \-          +10.7  \-        \-   \-          evaluator specials, every level laid again
    pessac_alp red. checks 8  sign-off      +21.8   \-          +11.8  \-        0    6,914.1     evaluator specials, every level laid again
+   pessac_alp red. fix 9     ECO           +27.2   0           +10.4  0         \-   \-          evaluator specials, every level laid again
+   pessac_alp red. final 9   final         +17.3   0           +11.8  \-        0    \-          evaluator specials, every level laid again
+   pessac_alp red. flat 9    flat timing   +12.8   \-          +11.8  \-        \-   \-          evaluator specials, every level laid again
+   pessac_alp red. checks 9  sign-off      +18.2   \-          +11.8  \-        0    6,920.3     evaluator specials, every level laid again
+   pessac_alp red. tree 10   clock tree    -19.0   -35.4       +9.8   \-        \-   \-          evaluator specials, every level laid again
+   pessac_alp red. GR 10     global route  +0.9    0           -1.6   0         \-   \-          evaluator specials, every level laid again
+   pessac_alp red. ECO 10    ECO           +33.5   0           +13.8  0         \-   \-          evaluator specials, every level laid again
    ========================  ============  ======  ==========  =====  ========  ===  ==========  ====================================

@@ -44,16 +44,16 @@ pessac_alp,timed_endpoints,35340
 pessac_alp,wire_length_um,1.31545e+06
 pessac_alp-reduced,bench_wave_cycles,18
 pessac_alp-reduced,bench_wave_issue_cycles,5
-pessac_alp-reduced,cell_area_um2,6914.11
+pessac_alp-reduced,cell_area_um2,6920.32
 pessac_alp-reduced,core_area_um2,150642
 pessac_alp-reduced,die_area_um2,150819
 pessac_alp-reduced,excepted_endpoints,356
 pessac_alp-reduced,exceptions,9
-pessac_alp-reduced,hold_slack_ns,0.01183
+pessac_alp-reduced,hold_slack_ns,0.011796
 pessac_alp-reduced,max_delays_ns,1.176
 pessac_alp-reduced,period_ns,1.176
-pessac_alp-reduced,power_mw,169.585
-pessac_alp-reduced,setup_slack_ns,0.021802
+pessac_alp-reduced,power_mw,169.607
+pessac_alp-reduced,setup_slack_ns,0.018206
 pessac_alp-reduced,synth_cells,26724
 pessac_alp-reduced,timed_endpoints,35340
-pessac_alp-reduced,wire_length_um,1.24338e+06
+pessac_alp-reduced,wire_length_um,1.2432e+06

@@ -30,9 +30,9 @@ side, the setup and quad inputs cross the north row in its middle, and the
 M7 straps stand every 10.8 um.
 
 The partition, the reduced partition and the top are signed off. The
-reduced top is laid out and passes 28 of its sign-off checks, with one
-slew pin and its scan order open, so the reduced outline is not signed
-off. The table below gives the
+reduced top is laid out and passes every sign-off check but frozen logic:
+its scan chains keep the order of its own clock tree, not the base top's,
+so the reduced outline is not signed off. The table below gives the
 specification's targets against what has been measured, with the run that
 measured each. The RTL last changed at commit 25e95e6, in the evaluator's
 handling of infinities and NaNs, and the bench, coverage and mutant figures
@@ -48,9 +48,11 @@ the top's previous layouts on the same RTL. Figures named with
 earlier rounds' layouts, on the RTL before commit 25e95e6. The reduced
 partition's figures are from its layout `final-6f434929b7ea` on the present
 RTL and its sign-off at commit d785954 (same record, section 7.1). The
-reduced top's figures are from its layout `final-18e9a5f6c40a`, built by
-the flow of commit 3b72e17, and its full sign-off at commit d45dfaa (same
-record, section 9). Figures named with `final-1fc59e7d3733` are of the
+reduced top's figures are from its layout `final-91e871c6bae0`, built by
+the flow of commit 2ef131f, and its full sign-off at commit daed8c0 (same
+record, section 10). Figures named with `final-18e9a5f6c40a` are of the
+reduced top's previous layout on the same RTL (flow of commit 3b72e17,
+section 9). Figures named with `final-1fc59e7d3733` are of the
 eighth round's reduced top, on the RTL before commit 25e95e6.
 
 The eighth round (record: top closure, eighth round) rebuilt the top and
@@ -86,7 +88,7 @@ and hold -4.7 ps on 2 endpoints (not met).
 | Top cells | about 16,000 | 40,887 routed without fill and taps, with port buffers, repeaters and hold buffers | `make top-final-check` on `final-c666c2be4d34` |
 | Constraints of both levels | the specification's budgets | `signoff run --early` passes (SIGNOFF PARTIAL, no failure) on both levels | `make ci` |
 | Static IR drop | 3% per rail, partition's share 1% | partition 0.46% on its worse rail; top: 0.74%, IR drop passes at sign-off against its 2% share (met) | partition sign-off of `final-46649bdb5945`; sign-off of `final-c666c2be4d34` |
-| Reduced outline | passes sign-off | reduced partition on the present RTL: SIGNOFF PASS, 29 checks, die area 13,467 um2, setup +13.8 ps, hold +13.0 ps, power 19.03 mW, IR drop 0.28%, pins equal to the base's (met); reduced top on it: SIGNOFF FAIL, 28 checks pass, among them slack (setup +21.8 ps, hold +11.8 ps), clocks, routing, DRC, LVS, IR drop (0.93%), power (169.58 mW) and the die area, 150,820 um2; electrical fails on one pin (`u_part7/scan_en`, 0.3415 ns) and frozen logic is open on the reduced top's own scan order (5,751 changes); its 1,488 pins equal the base's, and flat timing meets setup (+6.5 ps) and hold (+10.7 ps) but misses the `wr_data` minimum input budget by 7.4 ps (not met) | sign-off of `final-6f434929b7ea` with `--record`, commit d785954; `make part-pins-reduced`; sign-off of `final-18e9a5f6c40a` with `--record`, commit d45dfaa; `make top-pins-reduced`, `make flat-timing-reduced` (record: evaluator specials, every level laid again, sections 7.1 and 9) |
+| Reduced outline | passes sign-off | reduced partition on the present RTL: SIGNOFF PASS, 29 checks, die area 13,467 um2, setup +13.8 ps, hold +13.0 ps, power 19.03 mW, IR drop 0.28%, pins equal to the base's (met); reduced top on it: 28 checks pass, among them slack (setup +18.2 ps, hold +11.8 ps), clocks, routing, DRC, LVS, IR drop (0.94%), power (169.61 mW) and the die area, 150,820 um2; electrical has no pin over its limit (worst slew 0.3081 ns) and failed only on its pending row, since removed; frozen logic is open on the reduced top's own scan order (5,751 changes); its 1,488 pins equal the base's, and flat timing meets setup (+12.8 ps), hold (+11.8 ps) and the partition's minimum input budgets (+8.1 ps) (not met: frozen logic) | sign-off of `final-6f434929b7ea` with `--record`, commit d785954; `make part-pins-reduced`; sign-off of `final-91e871c6bae0` with `--record`, commit daed8c0; `make top-pins-reduced`, `make flat-timing-reduced` (record: evaluator specials, every level laid again, sections 7.1 and 10) |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass, among them the base outline's die area, 14,452 um2, setup +13.8 ps, hold +8.4 ps, power 18.92 mW, IR drop 0.46% (met) | sign-off of `final-46649bdb5945` with `--record`, commit 4f0bf07 (record: evaluator specials, every level laid again) |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass, among them DRC, LVS, routing, IR drop (0.74%), clocks (clock slew 45.6 ps, port skew 42.0 ps), electrical, levels, power (169.41 mW), gate-level simulation, equivalence, coverage and mutants; setup +21.2 ps, hold +11.9 ps (met) | full sign-off of `final-c666c2be4d34` with `--record`, commit 630b053 (record: evaluator specials, every level laid again, section 8) |
 
@@ -166,23 +168,29 @@ The partition's core is 49.4% used in its routed layout
   The minimum input budgets hold with at least 3.5 ps of margin at the
   fast corner. The previous layout, `final-cd2c84d00b8c`, missed setup
   flat by 1.8 ps.
-- The reduced top (`final-18e9a5f6c40a`) is not signed off. Its north
+- The reduced top (`final-91e871c6bae0`) is not signed off. Its north
   strip holds five rows of cells, so its ECO stage moves the north inputs'
   hold buffers to the far ends of their crossings and lets the strip's
   cells shift when a driver widens (`eco/pessac_alp-reduced-eco.patch`);
-  before that its ECO route stalled near 300 M6 shorts. Three items are
-  open (record: evaluator specials, every level laid again, section 9):
-  the slew of `u_part7/scan_en` (0.3415 ns, a net of one load that the
-  fix stage does not split), the frozen logic item, because its scan
-  chains are stitched by clock leaf after its own clock tree rather than
-  in the base top's order, and the partition's `wr_data` minimum input
-  budget in flat timing (-7.4 ps at the fast corner). The rows above that
-  name the reduced tops of the seventh and eighth rounds are of the RTL
-  before commit 25e95e6. The hand-off folders of both partitions and both
-  tops are made from this round's layouts by `make part-handoff`, `make
-  part-handoff-reduced`, `make top-handoff` and `make
-  top-handoff-reduced`. No release has been made, since the pending list
-  is not empty.
+  before that its ECO route stalled near 300 M6 shorts. Its fix stage gives
+  a far load pin on a net of few loads a repeater of its own and holds the
+  partitions' minimum input budgets with delay cells
+  (`eco/pessac_alp-reduced-fix.patch`), which closed the slew of
+  `u_part7/scan_en` and the `wr_data` budget in flat timing. One item is
+  open (record: evaluator specials, every level laid again, section 10):
+  frozen logic, because the layout's scan chains are stitched by clock leaf
+  after its own clock tree rather than in the base top's order. The flow
+  of commit daed8c0 stitches them in the base order at the clock tree
+  stage (`eco/pessac_alp-reduced-cts.patch`); that layout's ECO stage was
+  still routing when these figures were written, and `make
+  top-reduced-final` at this commit builds it, not `final-91e871c6bae0`,
+  which the flow of commit 2ef131f builds. The rows above that name the
+  reduced tops of the seventh and eighth rounds are of the RTL before
+  commit 25e95e6. The hand-off folders of both partitions and both tops are
+  made from this round's layouts by `make part-handoff`, `make
+  part-handoff-reduced`, `make top-handoff` and `make top-handoff-reduced`
+  (the reduced top's from `final-91e871c6bae0`). No release has been made,
+  since the pending list is not empty.
 - `make part-reduced-final` copies the reduced partition's final files
   each time it is made, so a target that reads them while another target
   makes it can read a partial copy; a flat timing run did once.
@@ -249,6 +257,7 @@ with OpenROAD and Yosys, Verilator, Icarus Verilog, KLayout and Python 3.
 | `make top-final-check` | the top's floorplan rules on its routed database, with the SLVT share of the top's own cells and of the whole block, eight partitions included |
 | `make top-scan-pins` | every partition scan pin of the top's clock tree database checked against its synthesized connection (`make top-scan-pins-selftest` runs it on a planted fault) |
 | `make netlist-sims` | scan shift and four-state simulations of both levels' netlists |
+| `make top-scan-order-selftest` | the trace of the base top's final scan chain order, by which the reduced top's clock tree stage stitches its chains, run with an open scan input and with a forked chain planted, on each of which it must fail |
 | `make part-scan-order-selftest` | the trace of the base final layout's scan chain order, by which the reduced partition's clock tree stage stitches its chains, run with a planted branch and with a scan input fed from a logic gate, on each of which it must fail |
 | `make flat-timing` | both levels' final netlists timed flat in `sta` with each copy's parasitics, at both corners in both modes, compared with the top on the partition's views and with the partition alone, the partition's minimum input budgets checked against the flat arrivals, and every register data pin that can switch required to have a timed check (`make flat-timing-selftest` runs it on a small case and on its bad inputs) |
 | `make signoff` | every level through the sign-off command |
