@@ -92,7 +92,32 @@
  # Slew, setup and hold by new and resized cells
  # ============================================================================
  
-@@ -721,6 +798,9 @@
+@@ -500,7 +577,24 @@
+ # route, eco-be833a16367f's 10 ps of hold here read -23.9 ps on 13
+ # endpoints, of which the trim's slower flavours left one at -2.4 ps at
+ # sign-off (quad_data[12] to u_packer/g_entry[0].data[12]).
++# Scan inputs are repaired to 5 ps. In the reduced outline the chains keep
++# the base top's order, so many shift paths join two leaves of the reduced
++# tree: on route-d6891259b4e6, 1,534 endpoints were under 15 ps and took
++# 1,464 hold buffers, 898 of them on shift paths, and the apply session's
++# detailed route still had 1,059 violations after 15 passes
++# (eco-b8e7fe2ad70c, stopped). With the scan inputs left out, 655 endpoints
++# took 572 buffers at 15 ps, and only 9 scan inputs were then under 5 ps
++# (12 buffers). The fix stage repairs hold again after the full route.
++set scan_inputs {}
++foreach inst [$block getInsts] {
++  if {[string match SDF* [[$inst getMaster] getName]]} {
++    lappend scan_inputs [get_pins [$inst getName]/SI]
++  }
++}
++set_false_path -hold -to $scan_inputs
+ repair_timing -hold -hold_margin 15 -verbose
++unset_path_exceptions -hold -to $scan_inputs
++repair_timing -hold -hold_margin 5 -verbose
+ summary sized
+ 
+ # ============================================================================
+@@ -721,6 +815,9 @@
    if {![dict exists $before $name]} continue
    lassign [dict get $before $name] width x y orient
    if {$width != [[$inst getMaster] getWidth]} continue

@@ -70,7 +70,27 @@
  # ============================================================================
  # Hold
  # ============================================================================
-@@ -292,6 +347,80 @@
+@@ -258,7 +313,19 @@
+ # data cells at the slowest flavour and 373 ps of setup slack. Hold is
+ # repaired here to the flow's margin with new cells, whose nets this
+ # stage's apply routes alone, so the rest of the wires and their delays stay.
++# Scan inputs to 5 ps, as in the ECO search (eco.tcl): the chains keep the
++# base top's order, and most shift paths that join two leaves of the
++# reduced tree lie between 5 ps and the flow's margin.
++set scan_inputs {}
++foreach inst [$block getInsts] {
++  if {[string match SDF* [[$inst getMaster] getName]]} {
++    lappend scan_inputs [get_pins [$inst getName]/SI]
++  }
++}
++set_false_path -hold -to $scan_inputs
+ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 20 -verbose
++unset_path_exceptions -hold -to $scan_inputs
++repair_timing -hold -hold_margin 5 -setup_margin 20 -verbose
+ 
+ # Endpoints that the repair left (RSZ-0064) get a buffer of the slowest
+ # flavour ahead of their data pin, one at a time, while their setup slack
+@@ -292,6 +359,80 @@
  }
  utl::info FLW 999 "$delays delay cells ahead of data pins"
  
