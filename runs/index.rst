@@ -161,4 +161,5 @@ and the scratch runs of the closure round, which are read before it.
    pessac_alp red. tree 10   clock tree    -19.0   -35.4       +9.8   \-        \-   \-          evaluator specials, every level laid again
    pessac_alp red. GR 10     global route  +0.9    0           -1.6   0         \-   \-          evaluator specials, every level laid again
    pessac_alp red. ECO 10    ECO           +33.5   0           +13.8  0         \-   \-          evaluator specials, every level laid again
+   pessac_alp red. ECO 11    ECO           +33.5   0           +10.1  0         \-   \-          evaluator specials, every level laid again
    ========================  ============  ======  ==========  =====  ========  ===  ==========  ====================================

@@ -181,10 +181,12 @@ The partition's core is 49.4% used in its routed layout
   frozen logic, because the layout's scan chains are stitched by clock leaf
   after its own clock tree rather than in the base top's order. The flow
   of commit daed8c0 stitches them in the base order at the clock tree
-  stage (`eco/pessac_alp-reduced-cts.patch`); that layout's ECO stage was
-  still routing when these figures were written, and `make
-  top-reduced-final` at this commit builds it, not `final-91e871c6bae0`,
-  which the flow of commit 2ef131f builds. The rows above that name the
+  stage (`eco/pessac_alp-reduced-cts.patch`), and commit e53ff09 repairs
+  scan inputs for hold to 5 ps in its ECO and fix searches. That layout is
+  routed, but its ECO stage's detailed route converged slowly (2,706
+  violations after five passes) and has no result yet, so it has no
+  sign-off. `make top-reduced-final` at this commit builds that layout, not
+  `final-91e871c6bae0`, which the flow of commit 2ef131f builds. The rows above that name the
   reduced tops of the seventh and eighth rounds are of the RTL before
   commit 25e95e6. The hand-off folders of both partitions and both tops are
   made from this round's layouts by `make part-handoff`, `make
